@@ -53,40 +53,94 @@ proc repair_setup {parasitics share margin} {
 # put 0.85 ns of delay gates ahead of such a tree for one scan input, and every functional load of
 # that register got the delay too (setup -0.303 ns). Here each scan input that misses hold gets its
 # delay gate at its own pin, so no functional load sees it.
-proc repair_shift_hold {parasitics margin stage} {
+# Scan inputs of the registers (SCD pins), to leave out of the functional hold repair
+proc scan_input_pins {} {
+    set pins {}
+    foreach pin [get_pins -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *]] {
+        if {[get_property $pin lib_pin_name] eq "SCD"} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+# Scan inputs whose hold slack is under the margin at either corner, with scan_en at 1, under the
+# parasitics in force
+proc shift_hold_misses {margin} {
     set_case_analysis 1 [get_ports scan_en]
-    set count 0
-    for {set round 1} {$round <= 4} {incr round} {
-        set pins [dict create]
-        foreach scene {fast slow} {
-            foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
-                    -group_path_count 100000 -endpoint_path_count 1] {
-                set pin [get_property $path endpoint]
-                if {[get_property $pin lib_pin_name] eq "SCD"} {
-                    dict set pins [get_full_name $pin] $pin
-                }
+    set pins [dict create]
+    foreach scene {fast slow} {
+        foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin lib_pin_name] eq "SCD"} {
+                dict set pins [get_full_name $pin] $pin
             }
         }
-        if {![dict size $pins]} break
-        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-        foreach pin [dict values $pins] {
-            set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name [get_nets -of_objects $pin]] \
-                -load_pins $pin \
-                -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}]] \
-                -buffer_name shifthold_${stage}_$count -net_name shiftholdnet_${stage}_$count
-            incr count
-        }
-        estimate_parasitics -$parasitics
-        utl::info FLW 66 "shift hold, round $round: [dict size $pins] scan inputs under $margin ns"
     }
     set_case_analysis 0 [get_ports scan_en]
+    return [dict values $pins]
+}
+# A delay gate at each of the given scan inputs, placed at its register
+proc insert_shift_hold {pins stage first} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set count $first
+    foreach pin $pins {
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name [get_nets -of_objects $pin]] \
+            -load_pins $pin \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}]] \
+            -buffer_name shifthold_${stage}_$count -net_name shiftholdnet_${stage}_$count
+        incr count
+    }
+    return $count
+}
+# With placement estimates, as at the clock tree stage
+proc repair_shift_hold {parasitics margin stage} {
+    set count 0
+    for {set round 1} {$round <= 4} {incr round} {
+        set pins [shift_hold_misses $margin]
+        if {![llength $pins]} break
+        set count [insert_shift_hold $pins $stage $count]
+        estimate_parasitics -$parasitics
+        utl::info FLW 66 "shift hold, round $round: [llength $pins] scan inputs under $margin ns"
+    }
+    return $count
+}
+# With global-route wires, as the functional hold repair that follows sees them. In route-4 a scan
+# input that met the margin with placement estimates missed it with global-route wires, and the
+# functional repair then mended it at its driver (hold21135, ahead of a tap digit's whole fanout).
+# The misses are found with global-route parasitics; the gates go in under placement estimates
+# inside incremental global routing (see route.tcl for why), which routes their nets.
+proc repair_shift_hold_routed {margin stage} {
+    set count 0
+    for {set round 1} {$round <= 4} {incr round} {
+        estimate_parasitics -global_routing
+        set pins [shift_hold_misses $margin]
+        if {![llength $pins]} break
+        global_route -start_incremental
+        estimate_parasitics -placement
+        set count [insert_shift_hold $pins $stage $count]
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -placement
+        utl::info FLW 66 "shift hold, round $round: [llength $pins] scan inputs under $margin ns with global-route wires"
+    }
+    estimate_parasitics -global_routing
     return $count
 }
 
-# Hold repair at both corners, with scan_en at 0 once the scan inputs have their own delay gates
+# Hold repair at both corners, with scan_en at 0 once the scan inputs have their own delay gates.
+# OpenSTA checks hold at a scan input with scan_en at 0 too, and the repair would mend such a check
+# at the driver, ahead of the functional loads; the scan inputs are therefore left out of it, and
+# their checks are back in force once it is done.
 proc repair_hold {margin} {
+    set scan_inputs [scan_input_pins]
+    if {![llength $scan_inputs]} {
+        utl::error FLW 91 "no scan inputs found to leave out of the functional hold repair"
+    }
+    set_false_path -hold -to $scan_inputs
     repair_timing -hold -hold_margin $margin
+    unset_path_exceptions -hold -to $scan_inputs
 }
 
 # Setup and hold at each corner, in ns, as a one-line summary and into the stage's report
@@ -356,7 +410,11 @@ proc split_wide_clock_nets {limit} {
 }
 
 # Clock pins of the registers at the ports, as sign-off's port window counts them: timed checks
-# from an input, and startpoints of paths to an output
+# from an input, and startpoints of paths to an output, on flip-flops only. The port clock gates'
+# enables are timed from an input too, but sign-off counts no clock gate (route-4: 198 registers
+# of both clocks, against 216 pins here with the gates and buffers). Counted, band A's gate read
+# early, since it sits above its own subtree, and the three buffers put ahead of it made its 33
+# registers 0.58 ns late (route-4).
 proc port_register_clock_pins {} {
     set found [dict create]
     foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
@@ -368,7 +426,13 @@ proc port_register_clock_pins {} {
     foreach pin [get_fanin -to [lmap port [all_outputs] {sta::get_port_pin $port}] -flat -startpoints_only] {
         dict set found [get_full_name $pin] $pin
     }
-    return [dict values $found]
+    set registers {}
+    foreach pin [dict values $found] {
+        if {[string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend registers $pin
+        }
+    }
+    return $registers
 }
 
 # Port registers of clk_dsp whose clock comes more than the window before the mean arrival of all

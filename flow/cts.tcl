@@ -16,15 +16,20 @@ detailed_placement
 # Trees for clk_dsp and hclk
 # The tree builder splits a region until it holds no more sinks than the design's fanout limit, and
 # clusters sinks by distance only on nets of over 200 sinks. Most of our gated nets are smaller
-# and spread over hundreds of um, so with IHP's limit of 8 the leaf wires gave up to 206 ps of
-# clock-pin slew at the typical corner, over the sign-off limit of 150 ps. We build the tree with
-# a limit of 6 and restore 8 after. The builder uses the largest buffer of its list everywhere, and
-# sg13g2_buf_16 took 185,000 um2, so the list stops at sg13g2_buf_8.
-set_max_fanout 6 [current_design]
+# and spread over hundreds of um. Built with IHP's limit of 8 and sg13g2_buf_8 everywhere, before
+# the sizing and leaf splitting below existed, the leaf wires gave up to 206 ps of clock-pin slew
+# at the typical corner, over the sign-off limit of 150 ps, and the trees were then built with a
+# limit of 6. The builder halves each region until it holds no more sinks than the limit, so with
+# 6 a net of 32 sinks ends in leaves of 4, and route-4's tree had 2,548 buffers for 6,344 clock
+# pins (3.5 loads a buffer on average), which drew 8.8 mW at full load and 4.7 mW at partial load,
+# the largest share of the partial load that runs in every band. The tree is now built with the
+# limit of 8, and the sizing and leaf splitting below keep the slew. The builder uses the largest
+# buffer of its list everywhere, and sg13g2_buf_16 took 185,000 um2, so the list stops at
+# sg13g2_buf_8.
+set_max_fanout 8 [current_design]
 clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -repair_clock_nets
-set_max_fanout 8 [current_design]
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again.
 set ::clock_tree_built 1

@@ -88,13 +88,7 @@ if {$worst_setup > -1.0} {
 } else {
     utl::warn FLW 65 [format "no setup repair on a miss of %.3f ns at global route" $worst_setup]
 }
-global_route -start_incremental
-estimate_parasitics -placement
-repair_shift_hold placement 0.1 grt
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -placement
-estimate_parasitics -global_routing
+utl::info FLW 71 "[repair_shift_hold_routed 0.1 grt] delay gates at scan inputs"
 repair_hold 0.1
 # Hold buffers drive some SRAM inputs, whose slew limit is tight, so slew and load are repaired once
 # more. In route-2 a hold buffer had also gone onto a setup path (-0.156 ns once routed), so setup
