@@ -45,6 +45,9 @@ set setup_margin 0.1
 set clock_slew_limit 0.150
 set clock_slew_target 0.135
 set hold_delay_cell sg13g2_dlygate4sd3_1
+# Port registers within 0.05 ns of the window count as misses: route-4's figure in this stage was
+# 0.575 ns where sign-off read 0.579.
+set port_window_margin 0.05
 set repair_buffer sg13g2_buf_4
 
 proc worst_slack {corner side} {
@@ -216,7 +219,7 @@ proc hold_misses {} {
 # Every miss that the stage repairs, by class
 proc find_misses {} {
     global clock_slew_limit
-    set misses [dict create setup {} hold {} slew {} capacitance {} fanout {} clock_slew {}]
+    set misses [dict create setup {} hold {} slew {} capacitance {} fanout {} clock_slew {} port_window {}]
     foreach end [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
         dict lappend misses setup [$end pin]
     }
@@ -230,6 +233,31 @@ proc find_misses {} {
         set ::clock_slew_worst [expr {max($::clock_slew_worst, $slew)}]
         if {$slew > $clock_slew_limit} {
             dict lappend misses clock_slew [list $pin $slew]
+        }
+    }
+    dict set misses port_window [port_window_misses]
+    return $misses
+}
+
+# Port registers outside the window, less the margin, around the mean clock arrival of their clock, at any corner,
+# by sign-off's measure: 3% of the period or 0.5 ns with macros, whichever is more (the
+# specification's clocking section)
+proc port_window_misses {} {
+    set misses {}
+    set ports [port_register_clock_pins]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set window [expr {max(0.03 * [get_property $clock period], 0.5)}]
+        lassign [::clock_arrival::measure $name] found arrivals means
+        dict for {corner mean} $means {
+            foreach pin $ports {
+                set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+                if {![dict exists $times $name $corner]} continue
+                set offset [expr {1e9 * ([dict get $times $name $corner] - $mean)}]
+                if {abs($offset) > $window - $::port_window_margin} {
+                    lappend misses [list $pin $name $corner $offset $window]
+                }
+            }
         }
     }
     return $misses
@@ -259,6 +287,14 @@ proc report_misses {stage misses} {
     foreach item [dict get $misses clock_slew] {
         lassign $item pin slew
         utl::info FLW 76 [format "%s: clock pin %s %.1f ps at typical" $stage [get_full_name $pin] [expr {1000 * $slew}]]
+    }
+    foreach item [dict get $misses port_window] {
+        lassign $item pin clock corner offset window
+        utl::info FLW 76 [format "%s: port register %s %+.3f ns from the mean arrival of %s at %s, window %.3f ns" \
+            $stage [get_full_name $pin] $offset $clock $corner $window]
+        if {abs($offset) <= $window} {
+            utl::info FLW 76 "$stage: (inside the window, but within the margin of $::port_window_margin ns)"
+        }
     }
 }
 
@@ -340,6 +376,89 @@ dict for {name net} $slow_nets {
             -buffer_name ecoleaf_$new_cells -net_name ecoleafnet_$new_cells
         incr new_cells
     }
+}
+
+# Port window
+# A port register late against the mean arrival moves to a net higher up its own branch of the tree,
+# inside the same clock gate, whose arrival brings it nearest the mean: the first net up whose
+# driver's input arrives at most half the window after the mean, with fewer loads than the fanout
+# limit of 8. The old and new nets are routed again. An early one gets a buffer ahead of its clock
+# pin, as the clock tree stage gives them. The tree stage can only delay early registers; in route-5
+# as routed, u_front.g_a_delay[3].sample_q[2] sat 0.4997 ns after the mean at the slow corner, at the
+# end of its gated branch, and the head register of scan chain 1 (a port register through
+# scan_in[1]) had read 0.51 ns late at global route. The new net must be driven by a tree buffer of
+# sg13g2_buf_4 or stronger within 150 um of the register. On route-4's database a first version of
+# this edit, without those two conditions, moved 17 of the 67 late registers, seven of them onto a
+# port clock gate's own output, which left 14 clock pins at up to 265 ps of slew.
+set moved_clock_pins 0
+set extra_touched [dict create]
+set late [dict create]
+set early [dict create]
+foreach item [dict get $misses port_window] {
+    lassign $item pin clock corner offset window
+    if {$offset > 0} {
+        if {![dict exists $late [get_full_name $pin]] || [lindex [dict get $late [get_full_name $pin]] 1] < $offset} {
+            dict set late [get_full_name $pin] [list $pin $offset $window $corner]
+        }
+    } else {
+        dict set early [get_full_name $pin] [list $pin $offset $window $corner]
+    }
+}
+dict for {name item} $late {
+    lassign $item pin offset window corner
+    set iterm [sta::sta_to_db_pin $pin]
+    set sink_arrival [clock_arrival $pin $corner]
+    set net [get_nets -of_objects $pin]
+    set target ""
+    while {1} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set cell [get_cells -of_objects $driver]
+        if {![string match sg13g2_buf_* [get_property $cell ref_name]]} break
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set upper [get_nets -of_objects $input]
+        set upper_driver [get_pins -quiet -of_objects $upper -filter "direction == output"]
+        if {[llength $upper_driver] != 1} break
+        set upper_cell [get_cells -of_objects $upper_driver]
+        # Only a tree buffer of sg13g2_buf_4 or stronger takes the pin: on route-4's database a
+        # port clock gate (sg13g2_slgcp_1) given seven more registers gave them 265 ps of slew.
+        if {![regexp {^sg13g2_buf_(4|8|16)$} [get_property $upper_cell ref_name]]} break
+        lassign [pin_location $upper_driver] ux uy
+        lassign [pin_location $pin] px py
+        if {abs($ux - $px) + abs($uy - $py) > 150.0} {
+            set net $upper
+            continue
+        }
+        set gain [expr {$sink_arrival - [clock_arrival $input $corner]}]
+        if {[llength [get_pins -quiet -of_objects $upper -filter "direction == input"]] < 8} {
+            set target [sta::sta_to_db_net $upper]
+            set target_offset [expr {$offset - $gain}]
+            if {$target_offset <= 0.5 * $window} break
+        }
+        set net $upper
+    }
+    if {$target eq "" || $target_offset > $window || $target_offset < -$window} {
+        utl::warn FLW 92 [format "port register %s %+.3f ns late: no net up its branch brings it inside the window" $name $offset]
+        continue
+    }
+    dict set extra_touched [[$iterm getNet] getName] [$iterm getNet]
+    dict set extra_touched [$target getName] $target
+    $iterm disconnect
+    $iterm connect $target
+    incr moved_clock_pins
+    utl::info FLW 93 [format "port register %s %+.3f ns late at %s: clock pin moved to %s, about %+.3f ns" \
+        $name $offset $corner [$target getName] $target_offset]
+}
+dict for {name item} $early {
+    lassign $item pin offset window corner
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location [pin_location $pin] \
+        -buffer_name ecoport_$new_cells -net_name ecoportnet_$new_cells
+    incr new_cells
+    utl::info FLW 93 [format "port register %s %+.3f ns early at %s: buffer ahead of its clock pin" $name $offset $corner]
+}
+if {$moved_clock_pins || [dict size $early]} {
+    # The registers' new clock arrival changes hold on their paths, so the hold misses are taken again.
+    dict set misses hold [hold_misses]
 }
 
 # Setup
@@ -559,6 +678,9 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+dict for {name net} $extra_touched {
+    dict set touched $name $net
 }
 dict for {name net} $touched {
     set wire [$net getWire]
