@@ -100,9 +100,12 @@ proc walk_tree {port} {
         set next {}
         foreach net $nets {
             foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-                lappend tree $pin
                 set cell [get_cells -of_objects $pin]
                 set master [get_property $cell ref_name]
+                # Antenna diodes load the net but take no clock; sign-off leaves them aside too. In
+                # route-5 the route stage put one on a tree net under band B's root gate, which read as a clock pin.
+                if {[string match sg13g2_antenna* $master]} continue
+                lappend tree $pin
                 if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || $master eq "sg13g2_slgcp_1"} {
                     if {[set net [output_net $cell]] ne ""} {
                         lappend next $net
