@@ -7,14 +7,14 @@ the samples of both bands on 132 pins. The bus, clocks, resets and scan enter on
 block holds its own clock trees, its power grid up to TopMetal1 and six SRAM macros, and the chip
 reaches it through the views listed at the end of this page.
 
-Unless a figure names another run, it comes from the release build ``route-4`` (RTL 7252bba,
-flow scripts of commit fb72391, built into an empty build directory) and from the views that
-``make views`` built from it, which are the committed ones. The block is not signed off on
-``route-4``. Its sign-off run left two items open, the ``clk_dsp`` port window (see Clocks below)
-and the mutant score (25 of 30 caught against a bar of 85%), and the partial-load power ratio
-misses its limit (see Power figures). *Chuxiong-CFR release notes*, section Open items, gives the
-cause of each. Setup and hold, clock-pin slew, clock fanout and the SRAM read-pin load passed in
-that run.
+Unless a figure names another run, it comes from the release build ``route-5`` (RTL 7252bba,
+flow scripts of commit 3d4a1ea with the ECO stage of 964ce06, built into an empty build directory)
+and from the views that ``make views`` built from it, which are the ones committed in 9ce3bae. The
+block is not signed off on ``route-5``, because its sign-off run leaves the mutant score open
+(25 of 30 caught against a bar of 85%). *Chuxiong-CFR release notes*, section Open items, gives the
+cause. The ``clk_dsp`` port window that ``route-4`` missed is met (see Clocks below), and so is the
+partial-load power ratio (see Power figures). Setup and hold, clock-pin slew, the electrical checks
+(clock fanout and the SRAM read-pin load among them) and static IR drop passed in that run.
 
 Pin map
 -------
@@ -25,7 +25,7 @@ the neighbor's order from west to east: A in, B in, B out, A out, each as valid,
 to bit 0, then Q from bit 15 to bit 0. Each group is centered over the logic that serves it, so
 there are gaps between the groups. On the west edge the pins run from north to south.
 
-The table below is generated from the LEF view by ``tclsh flow/views_pins.tcl
+The table below is generated from the LEF view of ``route-5`` by ``tclsh flow/views_pins.tcl
 views/chuxiong_cfr.lef``. Coordinates are pin centers in um from the block's lower left corner,
 and the order counts along the edge (west to east on the north edge, north to south on the west
 edge).
@@ -99,19 +99,19 @@ input and output, scan and functional, takes 10 ns at each end of the 40 ns peri
 has no budget against a clock, but its wire to the reset synchronizer is held within one
 ``clk_dsp`` period (6.944 ns).
 
-The block's own worst port slacks on ``route-4`` (``scripts/check_views``, block side, in ns) show
+The block's own worst port slacks on ``route-5`` (``scripts/check_views``, block side, in ns) show
 what is left for the chip beyond these budgets:
 
 =================== ============ ============ ============ ============
 ports               slow setup   slow hold    fast setup   fast hold
 =================== ============ ============ ============ ============
-sample inputs       1.099        0.858        2.966        0.317
-sample outputs      3.053        0.180        3.599        0.017
-AHB inputs          5.907        0.450        8.175        0.127
-AHB outputs         7.985        0.913        8.826        0.298
-``hresetn``         6.879        0.806        8.395        0.296
-``scan_in``         0.646        0.859        2.244        0.274
-``scan_out``        1.617        0.580        2.577        0.133
+sample inputs       1.321        0.810        3.042        0.276
+sample outputs      2.707        0.596        3.489        0.208
+AHB inputs          6.133        0.332        8.248        0.092
+AHB outputs         8.235        0.491        8.982        0.167
+``hresetn``         7.527        0.356        8.670        0.102
+``scan_in``         0.598        0.383        2.234        0.116
+``scan_out``        1.822        0.499        2.641        0.119
 =================== ============ ============ ============ ============
 
 Bits 31 to 18 of ``hwdata`` and ``hrdata`` and ``htrans[0]`` have no timed path in the block, so
@@ -132,30 +132,41 @@ All times are from the block's clock pin with an ideal edge there, in ns.
 ======= =================== ======== ====== ===== ================ ===============
 clock   corner              earliest latest mean  reference, early reference, late
 ======= =================== ======== ====== ===== ================ ===============
-clk_dsp slow, 1.08 V, 125 C 3.526    5.177  4.352 4.135            4.570
-hclk    slow, 1.08 V, 125 C 0.895    1.306  1.001 0.902            0.997
-clk_dsp fast, 1.32 V, -40 C 1.434    2.182  1.792 1.703            1.882
-hclk    fast, 1.32 V, -40 C 0.379    0.532  0.415 0.373            0.412
+clk_dsp slow, 1.08 V, 125 C 3.278    4.975  4.177 3.968            4.385
+hclk    slow, 1.08 V, 125 C 0.798    1.138  0.948 0.889            0.983
+clk_dsp fast, 1.32 V, -40 C 1.298    2.083  1.687 1.602            1.771
+hclk    fast, 1.32 V, -40 C 0.339    0.466  0.394 0.369            0.408
 ======= =================== ======== ====== ===== ================ ===============
 
-The earliest and latest figures are rising edges. The spread of ``clk_dsp`` (1.65 ns at the slow
-corner) is the skew between the gated branches inside the block, and it is already in the
-block's own timing. The clock pins load the chip's driver with 0.140 pF (``clk_dsp``) and
-0.046 pF (``hclk``) at the slow corner.
+The figures are those of ``route-5``, and the earliest and latest are rising edges. The spread of
+``clk_dsp`` (1.70 ns at the slow corner) is the skew between the gated branches inside the block,
+and it is already in the block's own timing. The clock pins load the chip's driver with 0.122 pF
+(``clk_dsp``) and 0.044 pF (``hclk``) at the slow corner.
 
-The specification's limit for the port window is 0.5 ns, so every port register of a clock must
-be clocked within 0.5 ns of that clock's mean arrival, and ``route-4`` misses it for ``clk_dsp``.
-At the slow corner 67 of the 147 port registers are outside the window, and the worst is
-0.579 ns. They are the input registers of both bands, which sit behind the port clock gates
-``u_band_in_a.u_gate_port`` and ``u_band_in_b.u_gate_port`` and are clocked up to 0.58 ns after
-the mean. The sign-off run measures the window against its own mean over the tree's clock pins
-(4.473 ns), which is a little later than the mean of the clock file. *Chuxiong-CFR
-specification*, subsection Clock tree as built, explains how these branches came to be late.
+The sign-off run allows a port window of 0.5 ns for ``clk_dsp`` and 0.6 ns for ``hclk``, so every
+port register must be clocked within that time of its clock's mean arrival. It measures the window
+against its own mean over the tree's clock pins (4.299 ns for ``clk_dsp`` at the slow corner), which
+is a little later than the mean of the clock file. On ``route-5`` no port register is outside it:
 
-The Liberty views are traced through the block's real tree, so their setup and hold arcs at the
-sample inputs already contain the late clock, and so do the port slacks above. The chip needs no
-extra margin for it. Note that the late capture moves the hold requirement at these inputs later
-by up to 0.58 ns compared with a balanced block, and the neighbor's launch paths must cover that.
+======= ======== =========== ========== ==============
+clock   corner   window (ns) limit (ns) port registers
+======= ======== =========== ========== ==============
+clk_dsp slow     0.444       0.5        0 of 147 over
+clk_dsp typical  0.292       0.5        0 of 147 over
+clk_dsp fast     0.224       0.5        0 of 147 over
+hclk    slow     0.190       0.6        0 of 51 over
+======= ======== =========== ========== ==============
+
+Two changes closed the window that ``route-4`` missed. The flow's port balancing now counts
+flip-flops only, so it no longer delays a port clock gate as if it were a register. The ECO stage
+then moved the three port registers that were still at the edge of the window (0.450 to 0.500 ns
+late at the slow corner in the routed database) up their own gated branch onto an earlier tree
+buffer. They are ``u_front.u_recip.error_sum_3[3]``, ``u_front.g_a_delay[3].sample_q[2]`` and
+``u_front.u_cordic_b.y_fold[17]``.
+
+The Liberty views are traced through the block's real tree, so their setup and hold arcs already
+contain each port register's own arrival inside the window, and so do the port slacks above. The
+chip needs no extra margin for it.
 
 Resets
 ------
@@ -184,9 +195,10 @@ Scan
 The block has eight scan chains, stitched by placement. Every clock gate has ``scan_en`` as its
 test enable. Chain 0 starts with the 51 ``hclk`` flops and goes on through the lockup latch
 ``scan_lockup_0`` into 740 ``clk_dsp`` flops. The latch is an ``sg13g2_dllrq_1`` that is open while
-the clock of the last ``hclk`` flop is low. The other seven chains hold ``clk_dsp`` flops only. The eight synchronizer flops
-are left off the chains. Chain lengths are from the flow's scan report of ``route-4``. The scan
-shift simulation of the final netlist passed on this build (all eight chains shift exactly).
+the clock of the last ``hclk`` flop is low. The other seven chains hold ``clk_dsp`` flops only. The
+eight synchronizer flops are left off the chains. Chain lengths are from the flow's scan report of
+``route-5``. The scan shift simulation of the final netlist of ``route-5`` passed (6,329 scan flops
+in eight chains, all shift exactly).
 
 ===== ============== =============== ====== ============ =====================================
 chain input          output          flops  wire (um)    clocks
@@ -214,19 +226,20 @@ Only the functional and shift modes are constrained and timed by the sign-off ru
 Power hook-up
 -------------
 
-The supply pins are the block's TopMetal1 straps, 53 for ``VDD`` and 53 for ``VSS``. Each strap is
-2.2 um wide and runs north to south over the core, from about y = 7 um to 1013.5 um. The straps
-of one net are 37.8 um apart and the two nets alternate every 18.9 um, starting with ``VSS`` at
-x = 17.3 um and ``VDD`` at x = 36.2 um (left edges). TopMetal2 is not used inside the block and belongs to the chip.
-The chip's grid should cross every strap with TopMetal2 and connect to it through TopVia2, because
-the block's own drop below was computed with every strap fed.
+The supply pins are the block's TopMetal1 straps, 53 for ``VDD`` and 53 for ``VSS`` in the LEF of
+``route-5``. Each strap is 2.2 um wide and runs north to south over the core, from about y = 7 um
+to 1013.5 um. The straps of one net are 37.8 um apart and the two nets alternate every 18.9 um,
+starting with ``VSS`` at x = 17.3 um and ``VDD`` at x = 36.2 um (left edges). TopMetal2 is not used
+inside the block and belongs to the chip. The chip's grid should cross every strap with TopMetal2
+and connect to it through TopVia2, because the block's own drop below was computed with every strap
+fed.
 
 The static IR budget of the specification is 2.5% on each rail for the whole path from the chip's
 supply to the cells, so the chip's grid and the block share it. The block's own worst drop on
-``route-4`` was computed by the sign-off run with every TopMetal1 pin shape as an ideal source and
-the 34.5 mW that the run takes from its own simulation of the workload at the typical corner. It
-is 0.038% on ``VDD`` (0.455 mV) and 0.042% on ``VSS`` (0.507 mV). Static drop scales with the
-current, so at the 46.5 mW of the full-load figure below it would be about 0.057%. That leaves
+``route-5`` was computed by the sign-off run with every TopMetal1 pin shape as an ideal source and
+the 33.7 mW that the run takes from its own simulation of the workload at the typical corner. It
+is 0.040% on ``VDD`` (0.477 mV) and 0.043% on ``VSS`` (0.513 mV). Static drop scales with the
+current, so at the 45.7 mW of the full-load figure below it would be about 0.058%. That leaves
 2.44% of each rail for the chip's grid up to the block's TopMetal1 pins.
 
 Keep-outs and halos
@@ -235,11 +248,35 @@ Keep-outs and halos
 The LEF view obstructs Metal1 to Metal5 and TopMetal1 from the west edge to x = 2,012.64 um and
 from y = 6.93 um to the north edge, so nothing of the chip may be routed across the block below
 TopMetal2. This leaves a strip of 6.93 um along the south edge and one of 4.8 um along the east
-edge without obstruction in the view. We have not checked those strips against the layout, so the
-chip should not route through them either. Rows start 4.8 um inside the east and west edges
-and 7.56 um inside the north and south edges. Inside, each SRAM macro keeps a halo of 10 um without
-rows, and the two 40 um channels between the copies of each band's pulse table carry soft
-placement blockages. The macros, mirrored so that their pins face north, are placed as follows.
+edge without obstruction in the view.
+
+We checked both strips against the layout of ``route-5``. In its GDS, every layer was clipped to
+each strip with KLayout, and in its final DEF we took the lowest y and the highest x of every
+component, pin, signal wire and special wire. Neither strip holds a shape on any metal or via
+layer, and no cell or macro crosses into them. The south strip holds nothing but the outline
+layer. In the east strip, the NWell and pSD of the row-end cells reach in by up to 0.24 um. The
+table gives the shapes nearest to the strips.
+
+===================================== ==================== =====================
+shapes (``route-5``)                  lowest y (um)        highest x (um)
+===================================== ==================== =====================
+signal wires, DEF (centerlines)       27.72                2,011.68
+TopMetal1 supply straps               6.93                 2,004.00
+Metal1 (rails and cells)              7.34                 2,012.64
+Metal2 to Metal5                      7.25 (Metal5)        2,012.32 (Metal3)
+standard cells and SRAM macros        7.56                 2,012.64
+NWell and pSD of the cells            7.38                 2,012.88
+===================================== ==================== =====================
+
+The TopMetal1 straps stop at y = 6.93 um at the lowest, and the Metal1 rails and the last cell of
+each row at x = 2,012.64 um, exactly on the edges of the obstruction. The strips are therefore free
+for the chip's wires at the kit's spacing from the obstruction. The wells that reach into the east
+strip matter only to something placed against that edge.
+
+Rows start 4.8 um inside the east and west edges and 7.56 um inside the north and south edges.
+Inside, each SRAM macro keeps a halo of 10 um without rows, and the two 40 um channels between the
+copies of each band's pulse table carry soft placement blockages. The macros, mirrored so that
+their pins face north, are placed as follows in ``route-5``.
 
 ================================ ================= ============== ===============
 instance                         macro             origin (um)    size (um)
@@ -289,17 +326,17 @@ power is in the last column.
 ======= ============= ========== ============ ==========
 load    testbench run cells (mW) of full load SRAMs (mW)
 ======= ============= ========== ============ ==========
-full    ``workload``  46.483     100%         6.995
-idle    ``idle``      5.546      11.9%        0.001
-partial ``partial``   21.006     45.2%        3.630
+full    ``workload``  45.672     100%         6.995
+idle    ``idle``      5.096      11.2%        0.001
+partial ``partial``   20.413     44.7%        3.630
 ======= ============= ========== ============ ==========
 
-The specification's limits are 15% for idle and 45% for partial load. Idle meets its limit, and
-partial load misses it by 0.2 points. Activity is recorded from the point where each run is steady
-to its end (76.4 to 197.9 us for full load). The figures come from ``scripts/power_ratios`` on
-``route-4`` with the SPEF of the flow's ECO stage, and are the ones in the power view. The sign-off
-command measures power on its own simulation of the whole workload run (34.5 mW at the typical
-corner on ``route-4``), which is not comparable with the full-load figure above.
+The specification's limits are 15% for idle and 45% for partial load, and both are met, partial
+load by 0.3 points. Activity is recorded from the point where each run is steady to its end (76.4
+to 197.9 us for full load). The figures come from ``scripts/power_ratios`` on ``route-5`` with the
+SPEF of the flow's ECO stage, and are the ones in the power view. The sign-off command measures
+power on its own simulation of the whole workload run (33.7 mW at the typical corner on
+``route-5``), which is not comparable with the full-load figure above.
 
 Views
 -----
@@ -342,14 +379,14 @@ What the timing views leave out
   its recovery arc, since its removal is not checked.
 - No OCV on the setup and hold arcs. ``write_timing_model`` traces them with the derates set
   aside, so at an input the view is optimistic by 5% of the capture latency and of the data delay.
-  On ``route-4`` that is up to 0.40 ns at the slow corner and 0.16 ns at the fast corner on the
-  sample inputs, up to 0.19 ns on the bus inputs and up to 0.37 ns on ``scan_in``. The chip should
-  time the neighbor's launch paths with that margin, or flat. Clock-to-output arcs are derated at
-  the top like any cell.
+  On ``route-5`` that is up to 0.362 ns at the slow corner and 0.150 ns at the fast
+  corner on the sample inputs, up to 0.171 ns on the bus inputs and up to 0.359 ns on
+  ``scan_in``. The chip should time the neighbor's launch paths with that margin, or flat.
+  Clock-to-output arcs are derated at the top like any cell.
 - One clock-to-output arc per output, at its latest path. Hold at the neighbor's inputs is then
-  read from the latest path, which on ``route-4`` is within 1 ps of the block's own hold timing on
-  the sample and bus outputs and within 11 ps on ``scan_out``, since each output comes from one
-  register.
+  read from the latest path, which on ``route-5`` is within 1 ps of the block's own hold
+  timing on the sample and bus outputs and within 8 ps on ``scan_out``, since each output
+  comes from one register.
 - The supply pins ``VDD`` and ``VSS`` appear in the Liberty views as inputs without arcs, which is
   how ``write_timing_model`` writes them. They are not ``pg_pin`` groups.
 
@@ -361,12 +398,13 @@ OpenSTA, with the budgets, drivers and loads of the table above and the referenc
 clock files, and compares every budgeted port's worst setup and hold slack at both corners with the
 block's own routed timing (routed netlist, SPEF and functional SDC). An output must agree within
 50 ps, and an input within 50 ps plus the OCV share above. A missing view, a file that cannot be
-read or an error of OpenSTA fails the check too. On ``route-4`` the check compared 940 port slacks
-and passed, with a largest difference of 34 ps beyond the OCV share against the 50 ps tolerance.
-The 116 slacks of the ports without a timed path (see Port budgets) have no path in the view
-either, and were counted but not compared.
+read or an error of OpenSTA fails the check too. On ``route-5`` the check compared 940 port
+slacks and passed, with a largest difference of 34 ps beyond the OCV share against the
+50 ps tolerance. The 116 slacks of the ports without a timed path (see Port budgets) have no
+path in the view either, and were counted but not compared.
 
 In trials on ``route-2``, damaged views failed the check: a slow view with the rising
 clock-to-output table of ``a_out_valid`` scaled by 1.1 (0.50 ns off), a fast view written with both
 corners loaded (it carries the slow corner's conditions, and 188 of its port slacks were off by up
-to 4.1 ns), and a LEF with two north pins swapped. These trials were not repeated on ``route-4``.
+to 4.1 ns), and a LEF with two north pins swapped. These trials were not repeated on ``route-4``
+or ``route-5``.

@@ -4,23 +4,26 @@ Chuxiong-CFR release notes
 Release 1.0
 -----------
 
-Release 1.0 of Chuxiong-CFR is the block as built by the release build ``route-4``. Its README,
-these notes, the committed views and ``runs/signoff.csv`` all come from that one build and its
-one whole sign-off run. The block is **not signed off**: the items under *Open items* stand.
+Release 1.0 of Chuxiong-CFR is the block as built by the release build ``route-5``. Its README,
+these notes, the committed views and ``runs/signoff.csv`` all come from that one build and its one
+whole sign-off run. The block is **not signed off**: the mutant score stands open (see *Open
+items*), and every other sign-off check and every project check passed.
 
 ============================ ===========================================================
 item                         value
 ============================ ===========================================================
 commit                       the commit that adds these notes; the build used the RTL,
-                             flow scripts, constraints and checks of 162af59
+                             flow scripts, constraints and checks of 3d4a1ea, the ECO
+                             stage of 964ce06 and the views committed in 9ce3bae
 RTL                          7252bba (frozen)
-build                        an empty ``build/`` on 2026-12-24, 16:02 to 20:39 UTC, 8 threads:
-                             ``make place``, ``make finish``, ``make views``,
+build                        an empty ``build/`` on 2026-12-24, 21:11 UTC to 2026-12-25,
+                             00:50 UTC, 8 threads: ``make place``, ``make finish`` (twice,
+                             see below), ``make vectors``, ``make views``,
                              ``make signoff SIGNOFF_ARGS=--record``
-verdict of ``signoff run``   ``SIGNOFF OPEN chuxiong_cfr (not signed off): 28 passed; open: mutants, clocks; not applicable: frozen, levels, faults, record``
+verdict of ``signoff run``   ``SIGNOFF OPEN chuxiong_cfr (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record``
 verdict with ``--release``   not run (see *What was not run*)
-project checks               scan shift, four-state, clock-gating share, utilization and the
-                             view check passed; power ratios failed (partial load 45.2%)
+project checks               scan shift, four-state, clock-gating share (97.6%),
+                             utilization (60.8%), power ratios and the view check passed
 ============================ ===========================================================
 
 Views
@@ -35,19 +38,19 @@ difference beyond the OCV share was 0.034 ns against a tolerance of 0.05 ns.
 =========================================== ============ ================================================================ =========
 view                                        size (bytes) SHA-256                                                          committed
 =========================================== ============ ================================================================ =========
-``chuxiong_cfr.gds``                            81328488 b83cd6b6e19e05e09b0b14db9ea74cb01aee728bea9f70be6c9916c63314a17d no
+``chuxiong_cfr.gds``                            80988330 c60c21cc55b14733df9f019de7a73c6860946c94e408b29009f8c868c57c99c5 no
 ``chuxiong_cfr.lef``                               41328 1223aa60162ff139c556bb20d960ae650e01575ae590d2a2fc26a1e6dd56420e yes
-``chuxiong_cfr.v``                               8294111 07e513436805415e83395cc1f7a37db53bdc94c8fcbc17cbb206926e92baa1ee no
-``chuxiong_cfr_pg.v``                           10243907 c8a70a27f53d7262743595cb7a8f2c3c8771d738fdaf542832fa53e44d00f54f no
-``chuxiong_cfr_slow_1p08V_125C.lib``              167857 18efc431847517cb702ef6581a80a341446eebf97364cffe63f87b923d14c942 yes
-``chuxiong_cfr_fast_1p32V_m40C.lib``              167849 91a41fdc2709ff2dc9f6e61cd7f066dcc9ffbe26de0df300cb8de36374813d87 yes
-``chuxiong_cfr_slow_1p08V_125C_clocks.txt``          309 20a20173fbcf4285e996eb469c57e0d52e87d30222d65dce119dde5cb9f62d7e yes
-``chuxiong_cfr_fast_1p32V_m40C_clocks.txt``          321 52db2f615b6e979abc6f8fe7e04ef6b0582dbfb370affbc68b2c5a3fa0020049 yes
-``chuxiong_cfr_slow_1p08V_125C.spef``           59632535 46e3ec3f3862bc893a5e286b754bc47a8b94934b02b19680e5c3dd5ea6364b39 no
-``chuxiong_cfr_fast_1p32V_m40C.spef``           59632535 a270dd1cc7f23728abf0fe981c55dc9116dd9c77d5fc1a5552436c352055762f no
-``chuxiong_cfr_func.sdc``                         102578 c046ad1f7a266754f95e034bfeba8ddd3f2c68387de0cd60a136bad20e10bfc3 yes
-``chuxiong_cfr_shift.sdc``                        307483 3e10d47ec86f839e6876e21c68054ae24a44d7419fa3a1b32c9711af9e741a91 yes
-``chuxiong_cfr_power.txt``                           583 0f66a95189e366f4658bef5cd319d902b66703edf16f4c36ba5acaa40a6e2234 yes
+``chuxiong_cfr.v``                               8218971 6590f1e51b555318ce32d6b07f12f2fb77ef24b0d92d0a4a12d84d598ad4a9d0 no
+``chuxiong_cfr_pg.v``                           10159137 613d9b35166fc7e97eb0645b520aa6dbbc7ecd70e0b18c93e43ada1bca826ba8 no
+``chuxiong_cfr_slow_1p08V_125C.lib``              167863 cfee1e51e01378bdbb4708f2eae05da689e84935a2cbe4b2525f411e897c0cfa yes
+``chuxiong_cfr_fast_1p32V_m40C.lib``              167858 635b305167342225080ae4cc69cea7bcac939620a3e66af5a2c0a1b5602f67f3 yes
+``chuxiong_cfr_slow_1p08V_125C_clocks.txt``          308 ad769f99add660d5236a77fe4d43ff848e88c5fa28b253a2c8d84ea17da35e8d yes
+``chuxiong_cfr_fast_1p32V_m40C_clocks.txt``          322 4ea664ee2e8fc52b02a52428e9b0adff8c1d4d17017b34d4d750ad4b98fbd4c3 yes
+``chuxiong_cfr_slow_1p08V_125C.spef``           59268399 7506183446b3b8956d5bce9d9fee54e0da64267f1e138e88aaaea69c3f7eacdf no
+``chuxiong_cfr_fast_1p32V_m40C.spef``           59268399 39814a8122fb2fe28f3c34d41fc1f217b448b09f9b75ac79e67837d2ce424de5 no
+``chuxiong_cfr_func.sdc``                         103463 5619d72b8730f6d9fe271b1c072a48e0d53fdb48f0606cdab2fe0e2f10ce1f0f yes
+``chuxiong_cfr_shift.sdc``                        308365 3ddec720c443a2d8db27cf9bee263e3bd998d00f5ca4257d142bd1bab6371fc1 yes
+``chuxiong_cfr_power.txt``                           580 2d73f05d54a80807b0a4f0e7d2d4379e3c4aa98916603d9613f50f139b6d30ce yes
 =========================================== ============ ================================================================ =========
 
 Power
@@ -59,10 +62,25 @@ stage's extracted parasitics, SRAM macros excluded, from the testbench runs name
 ========= ============ ======================= ============
 load      bench run    cells (mW)              of full load
 ========= ============ ======================= ============
-full      workload     46.483                  100%
-idle      idle         5.546                   11.9%
-partial   partial      21.006                  45.2%
+full      workload     45.672                  100%
+idle      idle         5.096                   11.2%
+partial   partial      20.413                  44.7%
 ========= ============ ======================= ============
+
+Main figures
+~~~~~~~~~~~~
+
+=============================== ======================= ===================
+figure                          route-5                 bar
+=============================== ======================= ===================
+setup, slow corner              +0.240 ns               0
+hold, worst corner (fast)       +0.055 ns               0
+port window, clk_dsp, slow      0.444 ns                0.5 ns
+clock-pin slew, typical         112.4 ps                150 ps
+DRC markers                     0 (72 minutes)          0
+LVS                             clean                   clean
+IR drop, static                 0.043%                  2.5%
+=============================== ======================= ===================
 
 Open items
 ~~~~~~~~~~
@@ -70,28 +88,27 @@ Open items
 ============================= ============================== =====================================
 item                          figure                         reason
 ============================= ============================== =====================================
-clk_dsp port window           0.579 ns against 0.5 ns, 67 of the flow balanced the clock pins of
-(pending, third attempt)      147 port registers over        both bands' port clock gates as port
-                                                             registers and delayed them, so their
-                                                             input registers came late; the fix
-                                                             (clock gates out of the balanced
-                                                             set) has not been run
-partial-load power ratio      45.2% against 45%              full load +1.22 mW and partial load
-(project check, first miss)                                  +0.90 mW against route-2, from the
-                                                             scan-input delay gates, larger clock
-                                                             tree buffers and port buffers
 mutants (pending)             25 of 30 (83.3%) against 85%   the five survivors cannot be seen at
                                                              the ports, and sign-off's bench rules
-                                                             keep the bench there
+                                                             keep the bench there; the draws of
+                                                             seeds 1, 2 and 3 catch 29, 26 and 26
 ============================= ============================== =====================================
+
+The partial-load ratio passes with 0.3 points of margin. The delay line of band A, which runs at
+full rate in the partial-load run too, sets most of what is left.
 
 What was not run
 ~~~~~~~~~~~~~~~~
 
-``signoff run signoff/chuxiong_cfr.toml --release`` was not run on the release build. With three
-items open it can only fail, and a second whole run would not have ended within the session.
-The ``nothing to fix`` branch of the ECO stage has not run on a database, since the release build
-had two setup endpoints to fix. ``make place`` started under the make rules of 8087d37 and the later stages under those of
-747be4c and after, which add the ECO, views and picture rules and leave the rules up to placement
-as they were. The route stage ran three times before it passed global route (``grt-4a`` to
-``grt-4c`` in the runs table); each restart began from the saved clock-tree database.
+``signoff run signoff/chuxiong_cfr.toml --release`` was not run on the release build. With the
+mutant item open it can only fail, and a second whole run takes about 1.5 hours. ``make finish``
+ran twice in the release build: first with the ECO stage of 3d4a1ea, which found nothing to fix,
+then from the same routed database once 964ce06 had added the port-window edit to the ECO stage.
+The DRC check does not check density. The SRAM macros are black boxes for DRC and LVS.
+
+Earlier build
+~~~~~~~~~~~~~
+
+The first release build, ``route-4`` (scripts of 162af59), was recorded here before and was not
+signed off: its port window read 0.579 ns and its partial-load ratio 45.2%. The runs table and the
+run record *Closure of the route-2 misses* keep its figures.

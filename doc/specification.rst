@@ -374,45 +374,49 @@ each within one clock domain or joined through a lockup latch.
 Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
 
-The figures in this part come from the release build ``route-4`` (flow scripts of fb72391), as
-the flow's clock report of the final database measures them with extracted wires
-(``7_clock_tree.txt``); the sign-off figures are in the README.
+The figures in this part come from the release build ``route-5`` (flow scripts of 3d4a1ea, ECO
+stage of 964ce06), as the flow's clock report of the final database measures them with extracted
+wires (``7_clock_tree.txt``); the sign-off figures are in the README.
 
 The tree is built in four steps, each in the flow's own scripts:
 
-1. The tree builder makes one tree for each clock, clustering leaves within the kit's fanout of 8.
-   Every clock buffer is then sized for power and split where it drives more than eight loads.
-   Leaf sinks beyond 60 um of their buffer get a leaf buffer of their own. Delay runs that the
-   builder strings to balance gated branches are cut back to the delay that they were built for.
-2. Port registers of ``clk_dsp`` more than 0.3 ns before the mean clock arrival at the slow corner
-   get a buffer ahead of their clock pins, measured with sign-off's own measure of the mean.
+1. The tree builder makes one tree for each clock at the kit's fanout of 8. Every clock buffer is
+   then sized for power and split where it drives more than eight loads. Leaf sinks beyond 60 um
+   of their buffer get a leaf buffer of their own. Delay runs that the builder strings to balance
+   gated branches are cut back to the delay that they were built for.
+2. Port registers (flip-flops only) more than 0.3 ns before the mean clock arrival at the slow
+   corner get a buffer ahead of their clock pins, measured with sign-off's own measure of the
+   mean.
 3. After global route, each tree buffer grows (never shrinks) until its loads see at most 130 ps
    at the slow corner with global-route wires, and the port balancing runs once more.
-4. The ECO stage checks clock-pin slew at the typical corner on the routed database.
+4. On the routed database, the ECO stage checks clock-pin slew at the typical corner, and moves a
+   port register that arrives within 0.05 ns of the window's late edge up its own gated branch, to
+   the net of a tree buffer (``sg13g2_buf_4`` or stronger, within 150 um) whose arrival brings it
+   nearer the mean.
 
-As built, the trees hold 3,192 tree buffers and 189 clock gates (``sg13g2_slgcp_1``); 256 of the
-buffers are ``sg13g2_buf_2`` delay buffers that balance gated branches and 28 are port-balancing
-buffers. ``clk_dsp`` reaches 6,282 register clock pins and the six SRAM clock pins, ``hclk`` 56
-register clock pins.
+As built, the trees hold 2,870 tree buffers and 189 clock gates (``sg13g2_slgcp_1``). Of the
+buffers, 2,212 are the builder's, 438 leaf buffers, 193 ``sg13g2_buf_2`` delay buffers that balance
+gated branches and 25 port-balancing buffers; the builder also left 415 dummy loads. At a fanout
+limit of 6, as in ``route-4``, the builder's leaves held four sinks on average, and the tree had
+3,192 buffers. ``clk_dsp`` reaches 6,282 register clock pins and the six SRAM clock pins, ``hclk``
+56 register clock pins. The ECO stage moved three port registers
+(``u_front.u_recip.error_sum_3[3]``, ``u_front.g_a_delay[3].sample_q[2]`` and
+``u_front.u_cordic_b.y_fold[17]``).
 
 ======= ======== ========= ========= ======== ============== ===============
 clock   corner   mean (ns) skew (ns) pin slew port window    bar
 ======= ======== ========= ========= ======== ============== ===============
-clk_dsp slow     4.473     1.575     209 ps   0.579 ns       0.5 ns (missed)
-clk_dsp typical  2.762     1.008     125 ps   0.369 ns       150 ps slew
-clk_dsp fast     1.826     0.712     75 ps    0.265 ns
-hclk    slow     1.071     0.411     70 ps    0.301 ns       0.5 ns
-hclk    typical  0.661     0.249     45 ps    0.182 ns
+clk_dsp slow     4.299     1.630     187 ps   0.444 ns       0.5 ns
+clk_dsp typical  2.636     1.052     112 ps   0.292 ns       150 ps slew
+clk_dsp fast     1.720     0.753     73 ps    0.224 ns
+hclk    slow     1.016     0.339     70 ps    0.187 ns       0.6 ns
+hclk    typical  0.628     0.208     45 ps    0.113 ns
 ======= ======== ========= ========= ======== ============== ===============
 
-The port window of ``clk_dsp`` is missed by both bands' input registers (67 of 147 port registers
-over at sign-off), which arrive up to 0.58 ns after the mean at the slow corner. They sit behind
-the port clock gates ``u_band_in_a.u_gate_port`` and ``u_band_in_b.u_gate_port``, whose clock
-pins the port balancing of step 2 counted as port registers (a gate's enable is timed from an input
-port): found early, since each sits above its own subtree, band A's gate was given three buffers
-(0.4 ns) and band B's one, which made every register behind them late. Leaving clock gates out of
-the balanced set is the fix; it has not been run. Skew between unrelated gated branches is up to 1.6 ns at the
-slow corner; the timing of every path includes it.
+Skew between unrelated gated branches is up to 1.6 ns at the slow corner; the timing of every
+path includes it. The tree's internal nets are not held to the clock-pin bar, and the slowest
+input of a tree buffer (``clkbuf_leaf_12_clk_dsp``) sees 588 ps at the slow corner and 360 ps at
+the typical one.
 
-The picture ``clock_tree_route4.png`` in the runs folder shows the tree buffers (blue) and clock
+The picture ``clock_tree_route5.png`` in the runs folder shows the tree buffers (blue) and clock
 gates (red) over the floorplan, with a line from each to the driver of its clock.

@@ -58,6 +58,16 @@ grt-4c      draft   global route, crashed   -0.560 -21.75 -0.052 0          -   
 grt-4       fb72391 global route            +0.085 0      +0.082 0          -          1,232,085  closure
 route-4     fb72391 detailed route          -0.089 -0.17  +0.028 0          0 (router) 1,232,145  closure
 eco-5       fb72391 ECO, 2 cells sized, GDS +0.257 0      +0.028 -          0 (router) 1,232,174  closure
+eco-6a      trial   ECO, nothing to fix     +0.257 0      +0.028 -          -          1,232,174  closure
+eco-6b      trial   ECO, port edit draft    +0.256 0      +0.009 -          0 (router) 1,232,174  closure
+place-5     3d4a1ea placement, own scan     +0.02  0      -0.55  -          -          1,149,980  closure
+cts-5a      trial   clock tree              +0.125 0      +0.051 -          -          1,223,674  closure
+grt-5a      trial   global route, stopped   +0.098 0      +0.082 0          -          1,230,696  closure
+cts-5b      trial   clock tree              +0.232 0      +0.047 -          -          1,217,369  closure
+cts-5       3d4a1ea clock tree              +0.239 0      +0.047 -          -          1,219,838  closure
+grt-5       3d4a1ea global route            +0.072 0      +0.080 0          -          1,227,773  closure
+route-5     3d4a1ea detailed route          +0.234 0      +0.046 0          0 (router) 1,227,887  closure
+eco-6       964ce06 ECO, 3 clock pins, GDS  +0.240 0      +0.047 -          0 (router) 1,227,887  closure
 =========== ======= ======================= ====== ====== ====== ========== ========== ========== ================
 
 The placement overflow of ``place-trial`` is the global placer's routability estimate (GPL-0042,
@@ -72,11 +82,22 @@ Runs named ``trial`` ran the committed scripts of their day with the one change 
 ``place-3`` show ``wns max 0.00`` and a worst setup slack of +0.01 and +0.02 ns. The synthesis areas
 are Yosys's chip area; the others OpenROAD's design area.
 
-Runs ``place-4`` to ``eco-5`` are the release build: one empty ``build/`` and the committed
+Runs ``place-4`` to ``eco-5`` were the first release build, which was not signed off: one empty ``build/`` and the committed
 scripts of fb72391 (``closure``). ``grt-4a`` to ``grt-4c`` are the same route stage stopped at
 the clock sizing after global route, before the fixes that fb72391 holds; their figures are
 those of its report before repair. ``route-4`` is the detailed route before the ECO stage, and
 ``eco-5`` the database that the finish stage streamed. ``place-4`` repeats ``place-3`` exactly.
+
+Runs ``place-5`` to ``eco-6`` are the release build of release 1.0: one empty ``build/`` and the
+committed scripts of 3d4a1ea, with the ECO stage of 964ce06 (``closure``, Route-5). ``make finish``
+ran twice on it: first with the ECO stage of 3d4a1ea, which found nothing to fix, then, once
+964ce06 had added the port-window edit, again from the same routed database. ``place-5`` repeats
+``place-4`` exactly (the same database, byte for byte). ``cts-5a`` and ``grt-5a`` are the same
+scripts with the clock trees built at a fanout of 6 as before, and ``cts-5b`` the same as
+``cts-5`` with the builder's dummy loads turned off; both started from ``place-5``'s database.
+``grt-5a`` was stopped in detailed routing. ``eco-6a`` is the ECO stage of 3d4a1ea run on
+``eco-5``'s database, and ``eco-6b`` a draft of the port-window edit run on the same database; it
+left 14 clock pins over the slew limit, so the committed edit has two more conditions.
 
 ``signoff.csv`` in this folder is generated: the sign-off command writes it with ``--record``. It
 was first written on ``route-2`` (``closure_second``) and then on the release build (``closure``);

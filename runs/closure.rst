@@ -2,14 +2,14 @@ Closure of the route-2 misses
 =============================
 
 This record follows the seven classes of misses that the routed layout of record ``route-2``
-(``closure_second``) left, through ``route-3`` and the release build ``route-4``, whose ECO stage (``eco-5``) gave the
-streamed database. For each class it
-gives the tool's own lines before and after, the cause that was found, the fix in the committed
-flow or constraints, and a table. Figures name their run; ``route-2`` and ``route-3`` are
-described in ``closure_second`` and in the runs table, ``route-4`` is the run of ``make signoff``
-recorded in the README. The traces were made with scratch OpenSTA sessions on the databases and
-SPEF files of ``route-3``; those scripts are not part of the repository, and what they read is
-quoted here.
+(``closure_second``) left, through ``route-3``, the first release build ``route-4`` (ECO stage
+``eco-5``) and the release build ``route-5`` (ECO stage ``eco-6``). Classes 1 to 7 below give, for
+each class, the tool's own lines before and after, the cause that was found, the fix and a table
+as far as ``route-4``; the section *Route-5* at the end gives what changed in the last build and
+its results. Figures name their run; ``route-2`` and ``route-3`` are described in
+``closure_second`` and in the runs table, and ``route-5`` is the run of ``make signoff`` recorded in
+the README. The traces were made with scratch OpenSTA and OpenROAD sessions on the databases and
+SPEF files named; those scripts are not part of the repository, and what they read is quoted here.
 
 1. Setup at the slow corner
 ---------------------------
@@ -226,3 +226,110 @@ enable or its gated clock, and the item stays pending (testbench runs document).
 
 ``.ci/run`` now ends on the line ``N passed, N failed`` that ``scripts/test_summary`` counts from the
 test command's ``report.json``, and keeps the exit code of a failing flow check or test.
+
+Route-5
+-------
+
+The release build ``route-5`` (runs ``place-5`` to ``eco-6``) carried the fixes below, all judged
+at the clock tree and global route before detailed routing. Its ``make signoff`` run ended
+``SIGNOFF OPEN chuxiong_cfr (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record``. The power comparisons at the clock tree and global route were made in scratch
+OpenROAD sessions with placement estimates and the activity of ``route-4``'s testbench runs, so
+they compare databases with each other and are not the release figures.
+
+**Setup and the scan-input hold (class 1).** The scan inputs that miss hold are now found with
+global-route wires at the global-route stage, as the functional hold repair that follows sees
+them, and that repair runs with ``set_false_path -hold`` to every scan input, taken back once it
+is done. On the clock-tree database of ``route-4`` the exception took the 3,309 scan inputs under
+0.2 ns of hold slack at the fast corner out of the timer's view, and ``unset_path_exceptions``
+brought all 3,309 back. A scratch walk of each ``hold*`` buffer's loads on the routed databases::
+
+    route-4: 838 hold buffers, 106 serving scan inputs only, 2 serving scan inputs and functional loads (hold21135, hold21270)
+    route-5: 752 hold buffers, none serving scan inputs only, 1 serving both (hold20669)
+
+``hold20669`` was put in for a functional endpoint, and a scan input hangs on the same fanout
+tree below it. The clock-tree stage put 874 delay gates at scan inputs and global route 153
+(with global-route wires, against 67 in ``route-4``). Setup was +0.234 ns at the slow corner as
+routed, before any ECO edit, and sign-off read +0.240 ns (hold +0.055 ns at the fast corner).
+
+**Port window (class 2).** ``port_register_clock_pins`` now keeps flip-flops only, so the port
+clock gates get no buffer ahead of them. The tree stage put 17 buffers ahead of early port
+registers and global route 8. As routed, three port registers were within 0.05 ns of the window
+on the late side, which the tree stage cannot mend, so the ECO stage now moves such a register's
+clock pin up its own gated branch to a tree buffer's net::
+
+    [INFO FLW-0076] 6_eco_before: port register u_front.g_a_delay[3].sample_q[2]$_DFF_P_/CLK +0.500 ns from the mean arrival of clk_dsp at slow, window 0.500 ns
+    [INFO FLW-0093] port register u_front.u_recip.error_sum_3[3]$_DFF_P_/CLK +0.479 ns late at slow: clock pin moved to clknet_3_0_0_u_front.u_recip.g_gate\[3\].u_gate.gated_clk, about +0.299 ns
+    [INFO FLW-0093] port register u_front.g_a_delay[3].sample_q[2]$_DFF_P_/CLK +0.500 ns late at slow: clock pin moved to clknet_2_1_0_u_front.a_clk_at\[3\], about +0.331 ns
+    [INFO FLW-0093] port register u_front.u_cordic_b.y_fold[17]$_DFF_P_/CLK +0.450 ns late at slow: clock pin moved to clknet_0_u_front.u_cordic_b.g_gate\[0\].u_gate.gated_clk, about +0.078 ns
+    [INFO FLW-0086] ECO: no miss left
+
+A first version of the edit, run on ``eco-5``'s database (``eco-6b``), moved 17 of the 67 late
+registers there, seven of them onto band A's port clock gate output, and left 14 clock pins at up
+to 265 ps of slew at the typical corner. The committed edit takes only a net driven by a tree
+buffer of ``sg13g2_buf_4`` or stronger within 150 um of the register. Sign-off::
+
+    pass port_skew/func/slow_1p08V_125C/clk_dsp 0.44425 ns (at most 0.5), u_front.u_recip.norm_2[4]$_DFF_P_/CLK at 4.743, mean 4.299; 0 of 147 port registers over
+
+The pending row went with it.
+
+**Clock tree and partial-load power (class 2).** The trees are now built at the kit's fanout of 8
+instead of 6. The builder halves each region until it holds no more sinks than the limit, so at 6
+a net of 32 sinks ended in leaves of four, and ``route-4``'s 2,548 ``clkbuf_*`` buffers averaged
+3.5 loads. A split of ``route-4``'s partial-load run by module and cell name had put 4.67 mW
+(8.76 at full load) in those buffers, 0.85 mW (1.09) in the delay buffers and 0.87 mW (1.08) in
+hold buffers, while the delay line of band A drew 4.6 mW in both runs. Tree buffers as built:
+
+========================= ============ ============
+cells                     route-4      route-5
+========================= ============ ============
+``clkbuf_*``              2,548        2,212
+leaf buffers              358          438
+delay buffers             256          193
+port-balancing buffers    28           25
+dummy loads (builder's)   430          415
+hold buffers              838          752
+scan-input delay gates    934          1,027
+========================= ============ ============
+
+Partial over full load, estimated on each database (placement wires, ``route-4``'s activity):
+
+========================= =========== ===========
+database                  clock tree  global route
+========================= =========== ===========
+route-4                   45.52%      45.86%
+cts-5a (fanout 6)         45.45%      -
+cts-5b (no dummy loads)   45.26%      -
+route-5                   45.23%      45.46%
+========================= =========== ===========
+
+``cts-5b`` lowered both loads alike and was not taken. The release figures, from the final
+database with the ECO stage's SPEF and the testbench runs of the final netlist::
+
+    full     workload     76.36 to 197.90      45.672       6.995
+    idle     idle          0.77 to  41.66       5.096       0.001
+    partial  partial      39.64 to 149.30      20.413       3.630
+    idle / full      11.2% (at most 15%)
+    partial / full   44.7% (at most 45%)
+
+========================= ============ ============ ============ ============
+figure                    route-2      route-4      route-5      bar
+========================= ============ ============ ============ ============
+partial / full load       44.4%        45.2%        44.7%        45%
+idle / full load          -            11.9%        11.2%        15%
+port window, slow         0.604 ns     0.579 ns     0.444 ns     0.5 ns
+clock-pin slew, typical   257 ps       125 ps       112 ps       150 ps
+setup, slow               -0.156 ns    +0.257 ns    +0.240 ns    0
+hold, worst corner        -            +0.017 ns    +0.055 ns    0
+========================= ============ ============ ============ ============
+
+The margin on the partial load is 0.3 points. The delay line of band A, which runs at full rate in
+both runs, sets most of what is left; its SRAM macro's own power is not counted in the figures.
+
+**ECO stage (class 5).** The nothing-to-fix branch has now run twice: on ``eco-5``'s database
+(``eco-6a``) and in the first ``make finish`` of ``route-5``::
+
+    [INFO FLW-0074] 6_eco_before: setup 0.234 ns at slow (0 endpoints), hold 0.046 ns at fast and 0.153 at slow (0 endpoints)
+    [INFO FLW-0075] 6_eco_before: 0 clock pins over 150 ps at typical (worst 112.4 ps), 0 slew, 0 capacitance and 0 fanout misses
+    [INFO FLW-0070] ECO: nothing to fix, 6_eco.odb is 6_route.odb unchanged
+
+**Mutants (class 6).** Unchanged at 25 of 30 on the default draw, pending.

@@ -6,9 +6,9 @@ takes band A (72 MS/s) and band B (48 MS/s) as 16-bit I/Q from the transmit-path
 from a 300-cycle delayed copy of each band. It is hardened flat on IHP SG13G2 with six SRAM macros
 (two delay lines and two copies of each band's pulse table) and is configured over AHB-Lite.
 
-![Routed layout of the release build route-4: the two delay lines below the north band, the four pulse tables along the south edge](runs/layout_route4.png)
+![Routed layout of the release build route-5: the two delay lines below the north band, the four pulse tables along the south edge](runs/layout_route5.png)
 
-![Clock trees of route-4 over the floorplan: tree buffers blue, clock gates red, a line from each to the driver of its clock](runs/clock_tree_route4.png)
+![Clock trees of route-5 over the floorplan: tree buffers blue, clock gates red, a line from each to the driver of its clock](runs/clock_tree_route5.png)
 
 ## RTL freeze
 
@@ -23,74 +23,72 @@ figures.
 
 ## Targets and results
 
-Figures come from release 1.0, the release build `route-4`: RTL 7252bba and the flow scripts,
-constraints and checks of commit 162af59, built by make into an empty `build/` on this machine
-(`make place`, `make finish`, `make views`, then `make signoff SIGNOFF_ARGS=--record`), and one
-whole `signoff` run on its streamed database. The commit that adds this README changes only
-documents, records and the pending list's wording.
+Figures come from release 1.0, the release build `route-5`: RTL 7252bba and the flow scripts,
+constraints and checks of commit 3d4a1ea with the ECO stage of 964ce06, built by make into an empty
+`build/` on this machine (`make place`, `make finish`, `make finish` again once 964ce06 had added
+the port-window edit, `make vectors`, `make views`, then `make signoff SIGNOFF_ARGS=--record`
+with the views committed in 9ce3bae), and one whole `signoff` run on its streamed database. The
+commits after 9ce3bae change only the clock tree report, documents, records and
+`runs/signoff.csv`.
 
 | target | specification | measured | run | status |
 | --- | --- | --- | --- | --- |
-| clk_dsp setup, slow corner, 5% OCV, 3% uncertainty | 6.944 ns, slack >= 0 | +0.257 ns | route-4, sign-off | met |
-| hold, slow, typical and fast corners | slack >= 0 | +0.017 ns, worst of the three corners | route-4, sign-off | met |
-| hclk 50 MHz and shift mode 25 MHz, setup | slack >= 0 | met | route-4, sign-off | met |
-| port registers within the window of the mean clock arrival | 0.5 ns | 0.579 ns at the slow corner, 67 of 147 port registers over (both bands' input registers late) | route-4, sign-off | open |
-| clock-pin slew, typical corner | 150 ps | 125 ps (flow's report of the final database) | route-4, sign-off passed | met |
-| SRAM read-pin load | 64 fF | no pin over | route-4, sign-off | met |
-| clock fanout | 8 | no net over | route-4, sign-off | met |
+| clk_dsp setup, slow corner, 5% OCV, 3% uncertainty | 6.944 ns, slack >= 0 | +0.240 ns | route-5, sign-off | met |
+| hold, slow, typical and fast corners | slack >= 0 | +0.055 ns, worst of the three corners (fast) | route-5, sign-off | met |
+| hclk 50 MHz and shift mode 25 MHz, setup | slack >= 0 | met (shift +17.9 ns) | route-5, sign-off | met |
+| port registers within the window of the mean clock arrival | 0.5 ns (clk_dsp), 0.6 ns (hclk) | 0.444 ns at the slow corner, 0 of 147 over; hclk 0.190 ns | route-5, sign-off | met |
+| clock-pin slew, typical corner | 150 ps | 112.4 ps | route-5, sign-off | met |
+| SRAM read-pin load | 64 fF | no pin over | route-5, sign-off | met |
+| clock fanout | 8 | no net over | route-5, sign-off | met |
 | band A / band B throughput | 72 / 48 MS/s | 72.0 / 48.0 MS/s | bench workload | met |
 | latency, both bands | 300 cycles, equal | 300 / 300 | bench workload | met |
-| starting utilization | 53% | 52.9% at the floorplan, 57% placed, 61.0% final | place-4, route-4 | met |
-| idle power / full load | 15% | 11.9% (5.546 of 46.483 mW) | route-4 | met |
-| partial-load power / full load | 45% | 45.2% (21.006 of 46.483 mW) | route-4 | open |
-| flops behind clock gates | 90% | 97.6% (6,186 of 6,337) | route-4 netlist | met |
-| cells | about 32,000 (limit 64,000) | 50,138 synthesized | synth-3, place-4 | within the limit |
-| scan | 8 equal chains | 8 chains of 791 or 792 flops, 6,329 scan flops, all shift | route-4 netlist | met |
-| mutants | 85% caught | 83.3% (25 of 30) on the default draw | route-4, sign-off | open |
-| LVS | clean | clean | route-4, sign-off | met |
-| DRC (IHP deck, main and extra rules) | no marker | 0 markers in 79 minutes (density not checked) | route-4, sign-off | met |
-| hand-off views against the block's own timing | 0.05 ns | 0.034 ns largest difference on 940 port slacks | route-4, `scripts/check_views` | met |
+| starting utilization | 53% | 52.9% at the floorplan, 57% placed, 60.8% final | place-5, route-5 | met |
+| idle power / full load | 15% | 11.2% (5.096 of 45.672 mW) | route-5 | met |
+| partial-load power / full load | 45% | 44.7% (20.413 of 45.672 mW) | route-5 | met |
+| flops behind clock gates | 90% | 97.6% (6,186 of 6,337) | route-5 netlist | met |
+| cells | about 32,000 (limit 64,000) | 50,132 synthesized | route-5, sign-off | within the limit |
+| scan | 8 equal chains | 8 chains of 791 or 792 flops, 6,329 scan flops, all shift | route-5 netlist | met |
+| mutants | 85% caught | 83.3% (25 of 30) on the default draw | route-5, sign-off | open |
+| LVS | clean | clean | route-5, sign-off | met |
+| DRC (IHP deck, main and extra rules) | no marker | 0 markers in 72 minutes (density not checked) | route-5, sign-off | met |
+| hand-off views against the block's own timing | 0.05 ns | 0.034 ns largest difference on 940 port slacks | route-5, `scripts/check_views` | met |
 
 Power is standard-cell power at the typical corner with the ECO stage's extracted parasitics,
 without the SRAM macros (`scripts/power_ratios`).
 
 ## Status
 
-The block is **not signed off**. The whole `signoff` run on `route-4` ended `SIGNOFF OPEN chuxiong_cfr (not signed off): 28 passed; open: mutants, clocks; not applicable: frozen, levels, faults, record`, and the
-project's power-ratio check failed. What is open:
+The block is **not signed off**, and the only item open is the mutant score. The whole `signoff`
+run on `route-5` ended `SIGNOFF OPEN chuxiong_cfr (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record`.
+Mutants catch 25 of 30 on the default draw against 85% (pending). The two survivors in a root
+gate's hold counter change only the cycle in which a band's root clock stops, so only power, and
+sign-off's bench rules keep the bench at the ports; the other three cannot be seen at the ports by
+invariant or by the range of their inputs. The draws of seeds 1, 2 and 3 catch 29, 26 and 26.
 
-- The port window of `clk_dsp` (pending): both bands' input registers arrive up to 0.58 ns after
-  the mean at the slow corner. The flow's port balancing counted the clock pins of their port
-  clock gates as port registers and delayed the gates, so every register behind them came late.
-  This is the third attempt on the item (route-2, route-3, route-4); leaving clock gates out of
-  the balanced set is the fix, and it has not been run.
-- The partial-load ratio is 45.2% against 45% (project check `power-ratios`, not in the pending
-  list, since it is no sign-off item). Against route-2, full load rose by 1.22 mW and partial
-  load by 0.90 mW; the scan-input delay gates, the larger clock tree buffers and the port
-  balancing buffers all add to it, and no single class explains the miss (run record *Closure of the route-2 misses*).
-  This is the first attempt that missed it.
-- Mutants catch 25 of 30 on the default draw (pending). The two survivors in a root gate's hold
-  counter change only power, and sign-off's bench rules keep the bench at the ports; the draws
-  of seeds 1, 2 and 3 catch 29, 26 and 26.
+What closed in route-5 (run record *Closure of the route-2 misses*, section Route-5):
 
-What closed since route-2: setup at the slow corner (the ECO stage sized the fanout buffer and
-the last gate of the tap-digit path), clock-pin slew (tree buffers grown from global-route wires),
-clock fanout, the SRAM read-pin load (a buffer at each read pin), the shift-mode crossing of chain 0
-(timed for setup and hold), and the ECO stage, which now runs in the flow as explicit edits. One
-cause is only partly fixed: a hold delay gate still sits ahead of a tap digit's fanout tree for a
-scan input, because the common hold repair also sees scan-input hold checks in functional mode
-(run record *Closure of the route-2 misses*).
+- The port window of `clk_dsp`, at 0.444 ns. The port balancing now counts flip-flops only, so
+  the port clock gates no longer get buffers ahead of them, and the ECO stage moves a port
+  register that arrives within 0.05 ns of the window's late edge up its own gated branch (three
+  registers in route-5). The pending row is gone.
+- The partial-load ratio, at 44.7%. The clock trees are built at the kit's fanout of 8 instead
+  of 6, which took the tree from 3,192 to 2,870 buffers.
+- The scan-input hold cause of the old setup miss. Scan inputs are left out of the functional hold
+  repair and get their delay gates at their own pins, with the misses found on global-route wires,
+  so no hold buffer serves scan inputs alone any more (106 in route-4).
+- The ECO stage's nothing-to-fix branch ran on route-5's first ECO pass and on route-4's database.
 
-The project's own checks ran after sign-off in the same `make signoff`: the scan shift
-simulation of the final netlist (all eight chains shift exactly), the four-state run, the
-clock-gating share (97.6%), utilization (61.0%, at most 70%) and the view check passed; the power
-ratios failed on the partial load, so `make signoff` ended with an error. Sign-off's `record`
-check wrote the run's figures into `runs/signoff.csv` (`--record`), so it compared nothing.
+Setup, hold, clock-pin slew, clock fanout, the SRAM read-pin load and chain 0's shift crossing
+stay met. The project's own checks ran after sign-off in the same `make signoff` and all passed:
+the scan shift simulation of the final netlist (all eight chains shift exactly), the four-state
+run, the clock-gating share (97.6%), utilization (60.8%, at most 70%), the power ratios and the
+view check. Sign-off's `record` check wrote the run's figures into `runs/signoff.csv`
+(`--record`), so it compared nothing.
 
-`signoff run --release` was not run on this build: with three items open it can only fail, and a
-second whole run would not have ended within the session. Timing is flat (one level), so the
-sign-off timing is the flat timing. The SRAM figures rest on the kit's Liberty views at three
-corners; the SRAMs are black boxes for DRC and LVS.
+`signoff run --release` was not run on this build: with the mutant item open it can only fail,
+and a second whole run takes about 1.5 hours. Timing is flat (one level), so the sign-off timing is
+the flat timing. The SRAM figures rest on the kit's Liberty views at three corners; the SRAMs are
+black boxes for DRC and LVS.
 
 ## Hand-off views
 
