@@ -134,6 +134,7 @@ It builds the testbench vectors from the model and runs `signoff` on the lock, t
 description, the testbench, coverage and mutants; its verdict is OPEN while the mutant row stands
 in the pending list. CI runs `make ci-flow` before it (synthesis,
 floorplan, power grid and placement, the floorplan and scan rule check, and `signoff --early` on
-the placed database), so that its output ends on the test command's verdict; a clean-clone run of `.ci/run` (commit 9f1f0d4) with an empty HOME took 7 min 45 s and
-ended on `35 passed, 1 failed` (the pending mutant item). `make all` continues through clock tree, routing and GDS, and `make signoff`
+the placed database), so that its output ends on the test command's verdict. A clean-clone run of
+`.ci/run` at commit 30c8787 with an empty HOME, on 2026-12-25 beside a full rebuild on 8 threads,
+took 10 min 15 s, exited 0 and ended on `35 passed, 1 failed` (the pending mutant item). `make all` continues through clock tree, routing and GDS, and `make signoff`
 rebuilds everything from a clean checkout and runs the whole sign-off and the project's own checks.
