@@ -60,10 +60,13 @@ without the SRAM macros (`scripts/power_ratios`).
 
 The block is **not signed off**, and the only item open is the mutant score. The whole `signoff`
 run on `route-5` ended `SIGNOFF OPEN chuxiong_cfr (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record`.
-Mutants catch 25 of 30 on the default draw against 85% (pending). The two survivors in a root
-gate's hold counter change only the cycle in which a band's root clock stops, so only power, and
-sign-off's bench rules keep the bench at the ports; the other three cannot be seen at the ports by
-invariant or by the range of their inputs. The draws of seeds 1, 2 and 3 catch 29, 26 and 26.
+Mutants catch 25 of 30 on the default draw against 85% (pending). The survivor in a root gate's
+hold counter changes only the cycle in which a band's root clock stops, so only power, and
+sign-off's bench rules keep the bench at the ports; two are invariants of the allocator, one is a
+CORDIC adder bit beyond the range of its inputs, and one an interpolator tap source that the band B
+slot cadence never selects. The control draw catches 18 of 20 (bar 14); its two survivors are the
+root gate's hold counter again and a queue entry's compare for a generator it never holds. The
+draws of seeds 1, 2 and 3 catch 29, 26 and 26.
 
 What closed in route-5 (run record *Closure of the route-2 misses*, section Route-5):
 
