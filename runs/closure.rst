@@ -218,8 +218,9 @@ and inserts buffers under placement estimates inside incremental global routing.
 Before and after: 25 of 30 caught on the default draw (bar 85%). The resets run from a random start
 state (``resets_random``) was added, and the draws of seeds 1, 2 and 3 catch 29, 26 and 26 of 30.
 The survivors in the band root gate's hold counter (one in the draw of 30, one in the control
-draw) change only the cycle in which a band's root clock stops; sign-off's bench rules keep the bench at the ports, so it cannot read the gate's
-enable or its gated clock, and the item stays pending (testbench runs document).
+draw) change only the cycle in which a band's root clock stops; sign-off's bench rules keep the
+bench at the ports, so it cannot read the gate's enable or its gated clock, and the item stays
+pending (testbench runs document).
 
 7. CI
 -----
