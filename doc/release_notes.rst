@@ -21,7 +21,9 @@ build                        an empty ``build/`` on 2026-12-24, 21:11 UTC to 202
                              see below), ``make vectors``, ``make views``,
                              ``make signoff SIGNOFF_ARGS=--record``
 verdict of ``signoff run``   ``SIGNOFF OPEN chuxiong_cfr (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record``
-verdict with ``--release``   not run (see *What was not run*)
+verdict with ``--release``   not run on the release build; on the rebuild ``rebuild-5``
+                             of the same inputs: ``SIGNOFF FAIL chuxiong_cfr (not signed
+                             off): 30 passed; failed: mutants`` (see *Rebuild*)
 project checks               scan shift, four-state, clock-gating share (97.6%),
                              utilization (60.8%), power ratios and the view check passed
 ============================ ===========================================================
@@ -100,11 +102,33 @@ full rate in the partial-load run too, sets most of what is left.
 What was not run
 ~~~~~~~~~~~~~~~~
 
-``signoff run signoff/chuxiong_cfr.toml --release`` was not run on the release build. With the
-mutant item open it can only fail, and a second whole run takes about 1.5 hours. ``make finish``
-ran twice in the release build: first with the ECO stage of 3d4a1ea, which found nothing to fix,
-then from the same routed database once 964ce06 had added the port-window edit to the ECO stage.
+``signoff run signoff/chuxiong_cfr.toml --release`` was not run on the release build itself (see
+*Rebuild*). ``make finish`` ran twice in the release build: first with the ECO stage of 3d4a1ea,
+which found nothing to fix, then from the same routed database once 964ce06 had added the
+port-window edit to the ECO stage.
 The DRC check does not check density. The SRAM macros are black boxes for DRC and LVS.
+
+Rebuild
+~~~~~~~
+
+``rebuild-5`` built the same inputs again on a new machine: the checkout at commit 30c8787 with an empty
+``build/``, one ``make signoff SIGNOFF_ARGS=--release`` on 2026-12-25 from 02:07 to 05:45 UTC, 8
+threads. The flow's figures at every stage equal those of ``place-5`` to ``eco-6`` (the ECO stage
+moved the same three port registers), and the committed views and both netlists came out byte for
+byte equal to the ones listed above. The GDS and the two SPEF files have other checksums (GDS
+``f0b33e68...``, SPEF slow ``84e6da21...``, fast ``72c9a5a3...``): the GDS is the same size and the
+SPEF files are 2 bytes shorter, which fits the date of writing that each carries (the SPEF's
+``*DATE`` line names the weekday); the release build's files were not kept on this machine, so
+their contents were not compared.
+
+The whole ``signoff`` run, with ``--release``, ended ``SIGNOFF FAIL chuxiong_cfr (not signed off):
+30 passed; failed: mutants; not applicable: frozen, levels, faults``. With ``--release`` nothing may
+be open, so the mutant score (25 of 30, the same survivors) fails instead of standing open.
+Every other check passed with route-5's figures: ``record`` compared 22 figures with
+``runs/signoff.csv`` and passed all of them, ``rebuilt`` passed 8 of 8, and DRC ran its 590 rules
+in 1,249 s with no marker. The project checks that ``make signoff`` runs after it all passed again
+with the same figures; ``make`` exited 2 because the sign-off command exited 1.
+``runs/rebuild5_release.txt`` holds the check lines of that run.
 
 Earlier build
 ~~~~~~~~~~~~~

@@ -68,6 +68,7 @@ cts-5       3d4a1ea clock tree              +0.239 0      +0.047 -          -   
 grt-5       3d4a1ea global route            +0.072 0      +0.080 0          -          1,227,773  closure
 route-5     3d4a1ea detailed route          +0.234 0      +0.046 0          0 (router) 1,227,887  closure
 eco-6       964ce06 ECO, 3 clock pins, GDS  +0.240 0      +0.047 -          0 (router) 1,227,887  closure
+rebuild-5   30c8787 rebuild, sign-off       +0.240 0      +0.047 0          0 (deck)   1,227,887  rebuild5_release
 =========== ======= ======================= ====== ====== ====== ========== ========== ========== ================
 
 The placement overflow of ``place-trial`` is the global placer's routability estimate (GPL-0042,
@@ -98,6 +99,14 @@ scripts with the clock trees built at a fanout of 6 as before, and ``cts-5b`` th
 ``grt-5a`` was stopped in detailed routing. ``eco-6a`` is the ECO stage of 3d4a1ea run on
 ``eco-5``'s database, and ``eco-6b`` a draft of the port-window edit run on the same database; it
 left 14 clock pins over the slew limit, so the committed edit has two more conditions.
+
+``rebuild-5`` is the release build made again on a new machine, from the checkout at 30c8787 with an
+empty ``build/`` and one ``make signoff SIGNOFF_ARGS=--release`` (2026-12-25, 3 h 38 min, 8
+threads). Placement, clock tree, global route, detailed route and the ECO stage gave ``place-5``'s
+to ``eco-6``'s figures and areas, the committed views and both netlists came out byte for byte
+equal, and the sign-off run with ``--release`` ended ``SIGNOFF FAIL`` on the mutant score alone
+(30 passed, ``record`` 22 of 22 against ``signoff.csv``). ``rebuild5_release.txt`` is an excerpt of
+its log, cut as its first lines say.
 
 ``signoff.csv`` in this folder is generated: the sign-off command writes it with ``--record``. It
 was first written on ``route-2`` (``closure_second``) and then on the release build (``closure``);

@@ -88,8 +88,13 @@ run, the clock-gating share (97.6%), utilization (60.8%, at most 70%), the power
 view check. Sign-off's `record` check wrote the run's figures into `runs/signoff.csv`
 (`--record`), so it compared nothing.
 
-`signoff run --release` was not run on this build: with the mutant item open it can only fail,
-and a second whole run takes about 1.5 hours. Timing is flat (one level), so the sign-off timing is
+`signoff run --release` was not run on the release build itself. It ran on `rebuild-5`, the same
+inputs built again on a new machine from an empty `build/` (commit 30c8787, one `make signoff
+SIGNOFF_ARGS=--release`, 2026-12-25, 3 h 38 min on 8 threads): every stage gave route-5's figures,
+the committed views and both netlists came out byte for byte equal, and the release bars ended
+`SIGNOFF FAIL chuxiong_cfr (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults`,
+with `record` passing 22 of 22 figures against `runs/signoff.csv` and every project check passing
+again (excerpt in `runs/rebuild5_release.txt`). Timing is flat (one level), so the sign-off timing is
 the flat timing. The SRAM figures rest on the kit's Liberty views at three corners; the SRAMs are
 black boxes for DRC and LVS.
 
