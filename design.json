@@ -18,6 +18,7 @@
     "rtl/cfr_pulse_bank.sv",
     "rtl/cfr_delay_line.sv",
     "rtl/cfr_cancel.sv",
+    "rtl/cfr_metal_revision.sv",
     "rtl/cfr_ahb.sv",
     "rtl/cfr_regs.sv",
     "rtl/chuxiong_cfr.sv"

@@ -113,8 +113,9 @@ AHB outputs         8.192        0.630        8.914        0.209
 ``scan_out``        2.004        0.529        2.797        0.180
 =================== ============ ============ ============ ============
 
-Bits 31 to 18 of ``hwdata`` and ``hrdata`` and ``htrans[0]`` have no timed path in the block, so
-they have no slack.
+Bits 31 to 18 of ``hwdata`` and ``htrans[0]`` have no timed path in the block, so they have no
+slack. From release 1.2, bits 20, 21, 23 to 27, 30 and 31 of ``hrdata`` carry the block code of
+``ID`` from one register, and bits 18, 19, 22, 28 and 29 are still tied to zero.
 
 Clocks
 ------

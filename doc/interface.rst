@@ -63,6 +63,8 @@ offset name         access reset   contents
 0x008  ``THRESH``   RW     0x3FFFF bits 17:0: *T*, unsigned, 15 fraction bits
 0x00C  ``LEN_A``    RW     0xFF    bits 7:0: band A pulse length *N*, odd, 57 to 255
 0x010  ``LEN_B``    RW     0xFF    bits 7:0: band B pulse length *M*, odd, 113 to 255
+0x01C  ``ID``       RO     fixed   bits 31:16: block code 0xCFB2; bits 15:8: base-layer
+                                   revision; bits 7:0: metal revision
 0x020  ``PEAKS_A``  RC     0x0     bits 15:0: peaks accepted in band A
 0x024  ``PEAKS_B``  RC     0x0     bits 15:0: peaks accepted in band B
 0x028  ``DROPS_A``  RC     0x0     bits 15:0: peaks dropped in band A
@@ -79,11 +81,18 @@ reads 1.
 
 The reset value of ``THRESH`` is above any envelope sum, so no peak is found until software lowers it.
 
+``ID`` tells one mask set of the block from another. Release 1.2 reads 0xCFB20100: base-layer
+revision 1 and metal revision 0. A fix made in the metal layers alone raises the metal revision
+and leaves the base-layer revision as it is, while a new base-layer set raises the base-layer
+revision and starts the metal revision at 0 again. ``ID`` has no reset and reads the same value
+in every cycle (*Chuxiong-CFR specification*, section Identity and metal revision).
+
 A transfer gets an ERROR response and changes nothing when:
 
 - ``hsize`` is not a word or ``haddr[1:0]`` is not zero,
 - the ``clk_dsp`` domain is in reset, as the bus side sees it,
-- the offset is not in the table above (0x014 to 0x01C, 0x038 to 0x7FC), or it writes ``STATUS``,
+- the offset is not in the table above (0x014, 0x018, 0x038 to 0x7FC), or it writes ``STATUS`` or
+  ``ID``,
 - it writes ``LEN_A`` or ``LEN_B`` with a value outside the stated range or an even one,
 - it reads or writes ``TABLE_X`` or ``LEN_X`` while band X's cancellation is enabled or band X is busy.
 

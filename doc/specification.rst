@@ -292,6 +292,28 @@ only the AHB-Lite slave. Each transfer crosses by a four-phase request and ackno
 two-flop synchronizers. The register map, the handshake cycle by cycle and the outcome of every
 collision are in *Chuxiong-CFR interface*.
 
+Identity and metal revision
+---------------------------
+
+``ID`` (offset 0x01C) reads 0xCFB2 in bits 31:16, the base-layer revision in bits 15:8 and the
+metal revision in bits 7:0. Release 1.2 is base-layer revision 1, metal revision 0. The block
+code and the base-layer revision are constants of the RTL. A write gets ERROR as a write of
+``STATUS`` does. Bits 17:0 come through the ``clk_dsp`` read mux like any other register, and
+bits 31:18 are added on the ``hclk`` side from the held address, since only this register is
+wider than 18 bits.
+
+Each metal revision bit must stay a net of its own that a metal change can move from 0 to 1, so
+that any value from 0 to 255 can be set without new base layers. In the RTL, ``cfr_metal_revision``
+instantiates a pair of kit tie cells for each bit (``sg13g2_tiehi`` and ``sg13g2_tielo``) and
+connects the bit to one of them, chosen by ``CFR_METAL_REVISION``; the other cell's output is
+left open. Synthesis takes kit cells as black boxes, so the value of a bit is never known to it
+and cannot be folded into the read logic, and the ``keep`` attribute keeps the open cell. The
+flow marks the sixteen cells and the eight bit nets as not to be touched by repair, places each
+pair side by side in one row next to the read mux and fixes them there. To change bit *i*, its
+net is disconnected from ``u_revision.g_bit[i].u_low`` and connected to ``u_high``, or the
+other way round, which changes Metal1 and the layers above only (*Chuxiong-CFR integration
+notes*, section Metal-only ECO).
+
 Resets
 ------
 

@@ -482,7 +482,7 @@ class DspSide:
             bit = 0 if name == "a" else 1
             if (self.ctrl >> bit) & 1 or self.bands[name].busy(c):
                 access["error"] = 1
-        elif offset not in REGISTER_NAMES or (write and offset == 0x004):
+        elif offset not in REGISTER_NAMES or (write and offset in READ_ONLY_REGISTERS):
             access["error"] = 1
         if write and length_band and not access["error"]:
             value = data & READING_LENGTH_VALUE_MASK
@@ -545,6 +545,8 @@ class DspSide:
             data = band_a.length
         elif offset == 0x010:
             data = band_b.length
+        elif offset == 0x01C:
+            data = ID_VALUE
         elif offset in COUNTER_REGISTERS:
             counter, name = COUNTER_REGISTERS[offset]
             data = getattr(self.bands[name], counter)
@@ -559,6 +561,7 @@ REGISTER_NAMES = {
     0x008: "THRESH",
     0x00C: "LEN_A",
     0x010: "LEN_B",
+    0x01C: "ID",
     0x020: "PEAKS_A",
     0x024: "PEAKS_B",
     0x028: "DROPS_A",
@@ -566,6 +569,11 @@ REGISTER_NAMES = {
     0x030: "CADERR_A",
     0x034: "CADERR_B",
 }
+
+READ_ONLY_REGISTERS = (0x004, 0x01C)
+
+# Block code 0xCFB2, base-layer revision 1, metal revision 0
+ID_VALUE = 0xCFB2_0100
 
 COUNTER_REGISTERS = {
     0x020: ("peaks", "a"),

@@ -3,7 +3,9 @@
 // slave waits with hreadyout low while a four-phase req/ack carries the transfer to cfr_regs.
 // The address, write flag and write data are held in registers without reset so that the
 // clk_dsp side never sees them change under a reset of this domain.
-module cfr_ahb (
+module cfr_ahb #(
+  parameter logic [13:0] ID_HIGH = 14'd0
+) (
   input  logic        hclk,
   input  logic        hresetn,
   input  logic        test_enable,
@@ -155,12 +157,14 @@ module cfr_ahb (
   end
 
   // Read data
-  // No register is wider than 18 bits, so the top of HRDATA is tied to zero. The register loads
-  // at every finish and once more in DONE to return to zero. Its gate is also open in reset, so
-  // that a reset held from time zero clears it in simulation.
+  // Only ID is wider than 18 bits. Its top bits are constants, so they are added here from the
+  // held address rather than carried across the handshake. The register loads at every finish
+  // and once more in DONE to return to zero. Its gate is also open in reset, so that a reset
+  // held from time zero clears it in simulation.
   logic        read_clk;
   logic        read_load;
   logic [17:0] read_data;
+  logic        read_id;
 
   assign read_load = finish || (state == DONE) || !hresetn;
 
@@ -174,13 +178,16 @@ module cfr_ahb (
   always_ff @(posedge read_clk or negedge hresetn) begin
     if (!hresetn) begin
       read_data <= '0;
+      read_id   <= 1'b0;
     end else if (finish && !write && !error) begin
       read_data <= rdata;
+      read_id   <= addr == 10'd7;
     end else begin
       read_data <= '0;
+      read_id   <= 1'b0;
     end
   end
 
-  assign hrdata = {14'd0, read_data};
+  assign hrdata = {read_id ? ID_HIGH : 14'd0, read_data};
 
 endmodule

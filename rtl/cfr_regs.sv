@@ -3,7 +3,10 @@
 // decoded, the access is judged and a write is carried out. Two cycles later the read data is
 // loaded and ack rises, and ack falls once the request is seen low again. The bank holds the
 // configuration for the sample path and the six event counters.
-module cfr_regs (
+module cfr_regs #(
+  parameter logic [1:0] ID_LOW  = 2'd0,
+  parameter logic [7:0] ID_BASE = 8'd0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
@@ -17,6 +20,9 @@ module cfr_regs (
   output logic        dsp_up,
   output logic [17:0] rdata,
   output logic        error,
+
+  // identity
+  input  logic [7:0]  metal_revision,
 
   // configuration
   output logic [1:0]  cancel_en,
@@ -91,6 +97,7 @@ module cfr_regs (
   // Address decode
   logic select_ctrl;
   logic select_status;
+  logic select_id;
   logic select_thresh;
   logic select_len_a;
   logic select_len_b;
@@ -104,12 +111,13 @@ module cfr_regs (
   assign select_thresh  = addr == 10'd2;
   assign select_len_a   = addr == 10'd3;
   assign select_len_b   = addr == 10'd4;
+  assign select_id      = addr == 10'd7;
   assign select_counter = (addr[9:3] == 7'd1) && (addr[2:1] != 2'b11);
   assign select_table_a = addr[9:8] == 2'b10;
   assign select_table_b = addr[9:8] == 2'b11;
 
   assign mapped = select_ctrl || select_status || select_thresh || select_len_a || select_len_b
-                || select_counter || select_table_a || select_table_b;
+                || select_id || select_counter || select_table_a || select_table_b;
 
   // Access rules
   logic locked_a;
@@ -124,7 +132,7 @@ module cfr_regs (
   assign length_ok_b = wdata[0] && (wdata[7:0] >= 8'd113);
 
   assign refused = !mapped
-                || (write && select_status)
+                || (write && (select_status || select_id))
                 || ((select_len_a || select_table_a) && locked_a)
                 || ((select_len_b || select_table_b) && locked_b)
                 || (write && select_len_a && !length_ok_a)
@@ -305,6 +313,7 @@ module cfr_regs (
       4'd2:  read_value = thresh;
       4'd3:  read_value = {10'd0, len_a};
       4'd4:  read_value = {10'd0, len_b};
+      4'd7:  read_value = {ID_LOW, ID_BASE, metal_revision};
       4'd8:  read_value = {2'd0, count[0]};
       4'd9:  read_value = {2'd0, count[1]};
       4'd10: read_value = {2'd0, count[2]};

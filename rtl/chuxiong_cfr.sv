@@ -60,6 +60,16 @@ module chuxiong_cfr #(
     .rst_out_n (dsp_rst_n)
   );
 
+  // Block identity
+  localparam logic [15:0] BLOCK_CODE    = 16'hCFB2;
+  localparam logic [7:0]  BASE_REVISION = 8'd1;
+
+  logic [7:0] metal_revision;
+
+  cfr_metal_revision u_revision (
+    .revision (metal_revision)
+  );
+
   // Bus
   logic        req;
   logic [9:0]  req_addr;
@@ -70,7 +80,9 @@ module chuxiong_cfr #(
   logic [17:0] ack_rdata;
   logic        ack_error;
 
-  cfr_ahb u_ahb (
+  cfr_ahb #(
+    .ID_HIGH (BLOCK_CODE[15:2])
+  ) u_ahb (
     .hclk        (hclk),
     .hresetn     (hresetn),
     .test_enable (scan_en),
@@ -127,7 +139,10 @@ module chuxiong_cfr #(
   logic        band_b_on;
   logic        band_b_cad_err;
 
-  cfr_regs u_regs (
+  cfr_regs #(
+    .ID_LOW (BLOCK_CODE[1:0]),
+    .ID_BASE (BASE_REVISION)
+  ) u_regs (
     .clk         (clk_dsp),
     .rst_n       (dsp_rst_n),
     .test_enable (scan_en),
@@ -139,6 +154,7 @@ module chuxiong_cfr #(
     .dsp_up      (dsp_up),
     .rdata       (ack_rdata),
     .error       (ack_error),
+    .metal_revision (metal_revision),
     .cancel_en   (cancel_en),
     .thresh      (thresh),
     .len_a       (len_a),

@@ -117,12 +117,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch between the hclk and clk_dsp parts of scan chain 0"
 
-# No register is wider than 18 bits, so the upper read data bits are zero and the upper write data
-# bits are ignored, as the interface description says.
+# Above bit 17 only ID's block code reaches the read data, so its zero bits stay zero in every
+# register and table word.
 [[allow]]
 what = "constant_output"
-names = ["hrdata[18]", "hrdata[19]", "hrdata[20]", "hrdata[21]", "hrdata[22]", "hrdata[23]", "hrdata[24]", "hrdata[25]", "hrdata[26]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[30]", "hrdata[31]"]
-reason = "read data above bit 17 is zero in every register and table word"
+names = ["hrdata[18]", "hrdata[19]", "hrdata[22]", "hrdata[28]", "hrdata[29]"]
+reason = "read data above bit 17 is zero in every register and table word and in the zero bits of ID's block code 0xCFB2"
 
 [[allow]]
 what = "unread_input"

@@ -7,13 +7,13 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from _common import FIRST_TRANSFER_HCYCLE, after_transfers, bring_up, c1_of, hcycle_after
 from stimulus import (
-    CADERR_A, CADERR_B, CTRL, DROPS_A, DROPS_B, HTRANS_BUSY, HTRANS_IDLE, HTRANS_NONSEQ, LEN_A, LEN_B,
-    PEAKS_A, PEAKS_B, STATUS, TABLE_A, TABLE_B, THRESH,
+    CADERR_A, CADERR_B, CTRL, DROPS_A, DROPS_B, HTRANS_BUSY, HTRANS_IDLE, HTRANS_NONSEQ, ID, LEN_A,
+    LEN_B, PEAKS_A, PEAKS_B, STATUS, TABLE_A, TABLE_B, THRESH,
 )
 
 LENGTH = 4600
 REGISTERS = [CTRL, STATUS, THRESH, LEN_A, LEN_B, PEAKS_A, PEAKS_B, DROPS_A, DROPS_B, CADERR_A, CADERR_B]
-UNMAPPED = [0x014, 0x018, 0x01C, 0x038, 0x03C, 0x100, 0x400, 0x7FC]
+UNMAPPED = [0x014, 0x018, 0x038, 0x03C, 0x100, 0x400, 0x7FC]
 SEQ = 3
 
 # In the model the legal length in bits 7:0 of 0x139 and 0x1FF is taken, no ignored address phase
@@ -26,6 +26,7 @@ def registers(s):
     s.read(REGISTERS[0], at=FIRST_TRANSFER_HCYCLE)
     for register in REGISTERS[1:]:
         s.read(register)
+    s.read(ID)
 
     # read and write, with undefined bits set
     for value in (0xFFFFFFFF, 0x2, 0x0):
@@ -63,12 +64,15 @@ def errors(s):
     s.write(TABLE_A + 6, 0x1234)
     s.read(THRESH)
 
-    # unmapped, and STATUS is read-only
+    # unmapped, and STATUS and ID are read-only
     for address in UNMAPPED:
         s.read(address)
         s.write(address, 0xFFFFFFFF)
     s.write(STATUS, 0xF)
     s.read(STATUS)
+    s.write(ID, 0xFFFFFFFF)
+    s.write(ID, 0)
+    s.read(ID)
 
     # table and length access per band: free while disabled, ERROR while enabled
     s.write(TABLE_A, 0x1111)
@@ -146,6 +150,7 @@ def build(s):
         for cycle in early[band]:
             s.sample(band, cycle, 0x1234, 0x4321)
     s.read(STATUS, at=s.hcycle_at(stop + 20))
+    s.read(ID)
     for register in REGISTERS[5:]:
         s.read(register)
     s.note(f"traffic from cycle {start} to {stop}, early valids {early}")

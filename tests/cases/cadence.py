@@ -6,7 +6,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from _common import FIRST_TRANSFER_HCYCLE, after_transfers, bring_up, configure, scattered, write_pulse
-from stimulus import CADERR_A, CADERR_B, CTRL, DROPS_A, DROPS_B, PEAKS_A, PEAKS_B, STATUS, TABLE_B, THRESH
+from stimulus import CADERR_A, CADERR_B, CTRL, DROPS_A, DROPS_B, ID, PEAKS_A, PEAKS_B, STATUS, TABLE_B, THRESH
 
 LENGTH = 9600
 BACKGROUND_A = (800, -600)
@@ -127,7 +127,7 @@ def build(s):
     s.write(CTRL, 3)
 
     s.read(CADERR_A, at=s.hcycle_at(start + 3700))
-    for register in (CADERR_B, PEAKS_A, PEAKS_B, DROPS_A, DROPS_B, STATUS):
+    for register in (CADERR_B, PEAKS_A, PEAKS_B, DROPS_A, DROPS_B, STATUS, ID):
         s.read(register)
 
     # rephased peaks

@@ -9,7 +9,7 @@ from _common import (
     FIRST_TRANSFER_HCYCLE, RST_DSP_RELEASE_CYCLE, after_transfers, bring_up, configure, first_hcycle_after_rise,
     hreset_pulse, rst_dsp_pulse, scattered, spike_train, write_pulse,
 )
-from stimulus import CTRL, MIN_RST_DSP_CYCLES, STATUS, TABLE_A, THRESH
+from stimulus import CTRL, ID, MIN_RST_DSP_CYCLES, STATUS, TABLE_A, THRESH
 
 LENGTH = 12500
 THRESH_VALUE = 16384
@@ -60,6 +60,7 @@ def build(s):
     # rst_dsp_n alone, with pulses in flight. The first access after it gets ERROR.
     s.read(STATUS, at=rst_dsp_pulse(s, start + 1000))
     s.read(STATUS)
+    s.read(ID)
     reconfigure(s, s.hcycle_at(start + 1100))
 
     # both together, hresetn released first

@@ -9,7 +9,8 @@ from _common import (
     after_transfers, configure, first_hcycle_after_rise, hreset_pulse, rst_dsp_pulse, spike_train, write_pulse,
 )
 from stimulus import (
-    CTRL, DROPS_A, DROPS_B, LEN_A, MIN_HRESET_CYCLES, MIN_RST_DSP_CYCLES, PEAKS_A, PEAKS_B, STATUS, THRESH,
+    CTRL, DROPS_A, DROPS_B, ID, LEN_A, MIN_HRESET_CYCLES, MIN_RST_DSP_CYCLES, PEAKS_A, PEAKS_B, STATUS,
+    THRESH,
 )
 
 # The testbench starts this run with every flop and SRAM word at a random value, so nothing may be
@@ -52,6 +53,7 @@ def build(s):
     cycle = start + 400
     after = rst_dsp_pulse(s, cycle)
     s.read(STATUS, at=after)
+    s.read(ID)
     configure(s, 57, 113, THRESH_VALUE, 3)
 
     # hresetn alone in mid-traffic, with an access as it ends

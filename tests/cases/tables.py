@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from _common import FIRST_TRANSFER_HCYCLE, after_transfers, bring_up, c1_of, hcycle_after, spike_train
 from stimulus import (
-    CTRL, DROPS_A, DROPS_B, LEN_A, LEN_B, PEAKS_A, PEAKS_B, STATUS, TABLE_A, TABLE_B, THRESH,
+    CTRL, DROPS_A, DROPS_B, ID, LEN_A, LEN_B, PEAKS_A, PEAKS_B, STATUS, TABLE_A, TABLE_B, THRESH,
 )
 
 LENGTH = 24600
@@ -75,6 +75,7 @@ def build(s):
     quiet = s.hcycle_at(last_accepted + 570)
     s.read(TABLE_A + 40, at=quiet)
     s.read(STATUS)
+    s.read(ID)
 
     # counters read, cleared and read again
     for counter in (PEAKS_A, PEAKS_B, DROPS_A, DROPS_B):
