@@ -70,6 +70,15 @@ $(FLOW_DIR)/7_clock_tree.png: $(FLOW_DIR)/7_final.gds flow/clock_picture.tcl flo
 	    $(OPENROAD) flow/clock_picture.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_clock_picture.log
 	klayout -zz -r flow/clock_picture.py -rd data_file=$(FLOW_DIR)/reports/7_clock_picture.txt -rd out_file=$@
 
+# Placement of the final database by unit, with the macros and the pin groups labeled
+.PHONY: unit-picture
+unit-picture: $(FLOW_DIR)/7_unit_placement.png
+$(FLOW_DIR)/7_unit_placement.png: $(FLOW_DIR)/7_final.odb flow/unit_picture.tcl flow/unit_picture.py
+	mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	PICTURE_DB=$(FLOW_DIR)/7_final.odb PICTURE_DATA=$(FLOW_DIR)/reports/7_unit_picture.txt \
+	    $(OPENROAD) flow/unit_picture.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_unit_picture.log
+	klayout -zz -r flow/unit_picture.py -rd data_file=$(FLOW_DIR)/reports/7_unit_picture.txt -rd out_file=$@
+
 # Floorplan and scan rules on the placed design
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
@@ -134,7 +143,10 @@ power-ratios: $(POWER_REPORT)
 	cat $(POWER_REPORT)
 	grep -q '^power_ratios: PASS$$' $(POWER_REPORT)
 
-# Clock-path slew of the final layout in each mode, against the limit that the mode's constraints set
+# Clock-path slew of the final layout in each mode, against the limit that the mode's constraints set.
+# A mode takes about 2.5 minutes on route-6, and one that has not ended after CLOCK_SLEW_TIMEOUT
+# seconds is stopped and fails.
+CLOCK_SLEW_TIMEOUT ?= 1200
 .PHONY: clock-slew
 clock-slew: $(FLOW_DIR)/7_final.odb
 	mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
@@ -142,8 +154,13 @@ clock-slew: $(FLOW_DIR)/7_final.odb
 	for mode in func shift; do \
 	    report=$(FLOW_DIR)/reports/7_clock_slew_$$mode.txt; \
 	    rm -f $$report; \
-	    CHECK_DB=$(FLOW_DIR)/7_final.odb CLOCK_MODE=$$mode CLOCK_REPORT=$$report \
-	        $(OPENROAD) scripts/report_clock_tree.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_clock_slew_$$mode.log || status=1; \
+	    CHECK_DB=$(FLOW_DIR)/7_final.odb CLOCK_MODE=$$mode CLOCK_REPORT=$$report timeout -k 30 $(CLOCK_SLEW_TIMEOUT) \
+	        $(OPENROAD) scripts/report_clock_tree.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_clock_slew_$$mode.log; \
+	    code=$${PIPESTATUS[0]}; \
+	    if [ $$code -eq 124 ] || [ $$code -eq 137 ]; then \
+	        echo "clock_slew: FAIL: $$mode mode did not finish in $(CLOCK_SLEW_TIMEOUT) s"; status=1; continue; \
+	    fi; \
+	    [ $$code -eq 0 ] || status=1; \
 	    grep -q '^clock_slew: PASS$$' $$report || { echo "clock_slew: $$mode mode did not pass"; status=1; }; \
 	done; \
 	exit $$status

@@ -202,15 +202,95 @@ proc clock_chain {net from_x from_y to_x to_y count master prefix} {
     return $net
 }
 
+# Buffers evenly spaced along a path of points (x y x y ...). Returns the net at the far end.
+proc clock_chain_along {net points count master prefix} {
+    set legs {}
+    set total 0.0
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+        set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
+        lappend legs [list $x0 $y0 $x1 $y1 $length]
+        set total [expr {$total + $length}]
+    }
+    for {set index 1} {$index <= $count} {incr index} {
+        set along [expr {$total * $index / ($count + 1)}]
+        foreach leg $legs {
+            lassign $leg x0 y0 x1 y1 length
+            if {$along <= $length || $leg eq [lindex $legs end]} break
+            set along [expr {$along - $length}]
+        }
+        set fraction [expr {$length > 0 ? min(1.0, $along / $length) : 0.0}]
+        set net [clock_new_buffer $master [expr {$x0 + ($x1 - $x0) * $fraction}] \
+            [expr {$y0 + ($y1 - $y0) * $fraction}] $prefix $net]
+    }
+    return $net
+}
+
+# Path round a macro to a clock pin on its top or bottom edge from the other side, by the nearer
+# end of that edge and clear of the halo, or an empty list where the straight line misses the
+# macro. Detailed placement puts the buffers of a straight chain on both sides of the macro and the
+# wire between them goes round it: in route-6 the delay line of band A was clocked 0.15 ns after
+# its read registers, through a wire of 624 um with 244 ps at its end.
+proc clock_macro_detour {inst from_x from_y x y} {
+    global macro_halo
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$core xMin] [$core xMax]] {
+        expr {$value / double($dbu)}
+    }] left bottom right top core_left core_right
+    set crosses 0
+    for {set step 1} {$step < 20} {incr step} {
+        set px [expr {$from_x + ($x - $from_x) * $step / 20.0}]
+        set py [expr {$from_y + ($y - $from_y) * $step / 20.0}]
+        if {$px > $left && $px < $right && $py > $bottom && $py < $top} {
+            set crosses 1
+        }
+    }
+    if {!$crosses || min(abs($y - $top), abs($y - $bottom)) > 1.0} {
+        return {}
+    }
+    set clear [expr {$macro_halo + 5.0}]
+    set edge [expr {abs($y - $top) <= 1.0 ? $top + $clear : $bottom - $clear}]
+    set best {}
+    foreach side [list [expr {$left - $clear}] [expr {$right + $clear}]] {
+        set path [list $from_x $from_y $side $from_y $side $edge $x $edge $x $y]
+        if {$side > $core_left && $side < $core_right
+                && (![llength $best] || [clock_path_length $path] < [clock_path_length $best])} {
+            set best $path
+        }
+    }
+    return $best
+}
+
+proc clock_path_length {points} {
+    set total 0.0
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+        set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $total
+}
+
 # Builds a planned node on a net that comes from the given point through the given number of
 # buffers on its edge
 proc clock_build {id net from_x from_y count} {
     global clock_masters clock_reach
     set x [clock_get $id x]
     set y [clock_get $id y]
+    set path [list $from_x $from_y $x $y]
     set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
     set master [expr {$length / ($count + 1) > 150.0 ? "sg13g2_buf_8" : "sg13g2_buf_2"}]
-    set net [clock_chain $net $from_x $from_y $x $y $count $master clkedge]
+
+    # A macro's clock pin on the far side of the macro is reached round it. Every buffer on that
+    # path drives a long wire: with sg13g2_buf_2 the delay line of band A came 0.29 ns after its
+    # read registers at global route, with sg13g2_buf_8 0.06 ns before them.
+    if {[clock_get $id kind] eq "pin" && $count > 0 && [[[[clock_get $id iterm] getInst] getMaster] isBlock]} {
+        set detour [clock_macro_detour [[clock_get $id iterm] getInst] $from_x $from_y $x $y]
+        if {[llength $detour]} {
+            set path $detour
+            set master sg13g2_buf_8
+        }
+    }
+    set net [clock_chain_along $net $path $count $master clkedge]
     if {[clock_get $id kind] eq "pin"} {
         set iterm [clock_get $id iterm]
         $iterm disconnect
