@@ -31,8 +31,11 @@ project checks               scan shift, four-state, clock-gating share (97.6%),
                              clock-path slew in both modes passed
 ============================ ===========================================================
 
-The GDS and SPEF views are now written without dates, so a rebuild of this release can be
-compared with the checksums below for every view. No rebuild of release 1.1 has been made yet.
+The GDS and SPEF views are written without dates, so a rebuild of this release can be compared
+with the checksums below for every view. A second build of release 1.1 (``rebuild-1.1``) was made
+on 2026-12-25 from a clean clone at 3f8edae in an empty folder of its own, with 8 threads, by
+``make views`` (1 h 38 min). All thirteen views, the GDS, both SPEF files and both netlists
+included, are byte for byte equal to the checksums below (``runs/rebuild11_views.txt``).
 
 =========================================== ============ ================================================================ =========
 view                                        size (bytes) SHA-256                                                          committed
