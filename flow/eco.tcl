@@ -40,7 +40,9 @@ read_spef -corner typical $flow_dir/6_eco_before.spef
 
 # Limits and margins
 # Fixes aim past each limit, so that the rerouted nets keep it: setup to 0.1 ns, clock-pin slew to
-# 135 ps at the typical corner against sign-off's 150 ps.
+# 135 ps at the typical corner against sign-off's 150 ps. A setup path under the margin counts as a
+# miss: with spare cells the first build read +0.025 ns here, on a launch flop left at its smallest
+# size that drives a 150 fF net.
 set setup_margin 0.1
 set clock_slew_limit 0.150
 set clock_slew_target 0.135
@@ -218,9 +220,9 @@ proc hold_misses {} {
 
 # Every miss that the stage repairs, by class
 proc find_misses {} {
-    global clock_slew_limit
+    global clock_slew_limit setup_margin
     set misses [dict create setup {} hold {} slew {} capacitance {} fanout {} clock_slew {} port_window {}]
-    foreach end [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+    foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 10000 -endpoint_path_count 1] {
         dict lappend misses setup [$end pin]
     }
     dict set misses hold [hold_misses]
