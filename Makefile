@@ -36,7 +36,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(SETUP) c
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(SETUP)
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_pdn.log
 
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl $(SETUP) constraints/func.sdc
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/spare.tcl $(SETUP) constraints/func.sdc
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_place.log
 	STAGE=4_place $(OPENROAD) flow/check_setup.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_check_setup.log || { rm -f $@; exit 1; }
 
@@ -165,6 +165,12 @@ clock-slew: $(FLOW_DIR)/7_final.odb
 	done; \
 	exit $$status
 
+# Spare cells of the final layout against the placed one: count, reach and sameness
+.PHONY: spare-report
+spare-report: $(FLOW_DIR)/7_final.odb
+	mkdir -p $(FLOW_DIR)/reports
+	scripts/report_spares $(FLOW_DIR)/7_final.odb --placed $(FLOW_DIR)/4_place.odb --report $(FLOW_DIR)/reports/spares.rpt
+
 # Hand-off views of the final layout, built into build/views. The small text views are committed
 # in views/ (make update-views copies them there), and sign-off compares them with these.
 VIEWS_DIR := build/views
@@ -221,4 +227,5 @@ signoff: vectors finish
 	$(MAKE) utilization || status=1; \
 	$(MAKE) power-ratios || status=1; \
 	$(MAKE) clock-slew || status=1; \
+	$(MAKE) spare-report || status=1; \
 	exit $$status

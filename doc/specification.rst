@@ -308,8 +308,8 @@ instantiates a pair of kit tie cells for each bit (``sg13g2_tiehi`` and ``sg13g2
 connects the bit to one of them, chosen by ``CFR_METAL_REVISION``; the other cell's output is
 left open. Synthesis takes kit cells as black boxes, so the value of a bit is never known to it
 and cannot be folded into the read logic, and the ``keep`` attribute keeps the open cell. The
-flow marks the sixteen cells and the eight bit nets as not to be touched by repair, places each
-pair side by side in one row next to the read mux and fixes them there. To change bit *i*, its
+flow marks the sixteen cells and their nets as not to be touched by repair, places each pair
+side by side in one row next to the read mux and fixes them there (section Spare cells). To change bit *i*, its
 net is disconnected from ``u_revision.g_bit[i].u_low`` and connected to ``u_high``, or the
 other way round, which changes Metal1 and the layers above only (*Chuxiong-CFR integration
 notes*, section Metal-only ECO).
@@ -434,7 +434,10 @@ Balance
     are grouped by 64 behind an ``sg13g2_buf_2`` in the place of a gate. An SRAM clock pin gets a
     run of buffers in place of a unit gate and its leaf tree, so that the SRAM is clocked with the
     registers that feed and read it. These two delay runs are there because those loads have no gate
-    of their own.
+    of their own. Where the SRAM's clock pin is on the far edge from the run's start, the run goes
+    round the nearer end of the macro, 15 um clear of it, in ``sg13g2_buf_8``. A straight run put
+    its buffers on both sides of band A's delay line in ``route-6``, whose wire then went 624 um
+    round the macro, and the SRAM was clocked 0.15 ns after its read registers.
 Sizes
     Trunk buffers are ``sg13g2_buf_16``, tree buffers ``sg13g2_buf_8``, and leaf buffers and the
     balancing buffers ``sg13g2_buf_2``. After legalization each buffer grows (never shrinks) until
@@ -491,6 +494,60 @@ hclk    slow     1.030     0.303     124 ps   124 ps    0.220 ns       0.6 ns
 hclk    typical  0.644     0.190     79 ps    79 ps     0.139 ns
 ======= ======== ========= ========= ======== ========= ============== ===============
 
-The skew is the spread between the earliest and the latest register or SRAM clock pin, and the
-tree slew the slowest pin of the tree, buffers and gates included, which the constraints limit to
-300 ps. The SRAM clock pins arrive within 0.18 ns of their read registers at the slow corner.
+The skew is the spread between the earliest and the latest of the 6,282 register clock pins of
+``clk_dsp`` (56 of ``hclk``), each taken midway between its early and late arrival. The six SRAM
+clock pins are left out and compared with their read registers instead: they arrive within
+0.18 ns of them at the slow corner. The tree slew is the slowest pin of the tree, buffers and
+gates included, which the constraints limit to 300 ps.
+
+Spare cells
+-----------
+
+The base layers carry clusters of spare cells, so that a logic fix after tape-out can be made by
+changing Metal1 and the layers above only (*Chuxiong-CFR integration notes*, section Metal-only
+ECO). A fix in this design is most often a changed enable or decode term, a missing qualifier on
+a control bit, an inverted polarity or a state bit one cycle early or late, so each cluster holds
+what such a fix needs:
+
+================== ===== ================================================================
+cell               count use
+================== ===== ================================================================
+``sg13g2_dfrbpq_1``  2   a delayed or held control bit, or a new state bit, often an I and
+                         Q pair; the plain twin of the functional scan flop
+``sg13g2_nand2_1``   2   qualifying an enable or a decode term
+``sg13g2_nor2_1``    2   the same with active-low terms
+``sg13g2_inv_2``     2   a polarity fix, or a pair that buffers a net over the reach
+``sg13g2_mux2_1``    1   choosing between the old and the new value of a signal
+``sg13g2_xor2_1``    1   a conditional inversion or one bit of a compare
+``sg13g2_a22oi_1``   1   an AND-OR of two terms, as a small decode needs
+================== ===== ================================================================
+
+The spare flops are not scan flops. The scan shift check counts every scan flop into a chain, so
+a scan flop left outside the chains would fail it. A fix that needs a new register therefore
+leaves that register off the chains. The clock-gating share counts the spare flops as ungated,
+which takes it from 97.6% to 95.4%, still over the 90% that the design asks for.
+
+Seventy-two clusters of these eleven cells stand on a grid of 12 by 6 over the core, 167.3 um
+apart east to west and 167.6 um north to south, each cluster in two abutting rows of 28.8 um. A
+cluster is put at the free legal place nearest its grid point that keeps 20 um clear of every
+macro halo and channel blockage, so no cluster takes the rows along an SRAM pin edge, where the
+read registers and hold buffers go; the largest move is 71 um. A grid of this pitch leaves every
+row point within 120 um of a cluster, and the moved clusters add to that. In the development
+build ``dev-12`` the farthest row point is 111.5 um from a spare cell, against the limit of
+150 um, and the 792 spare cells are 1.46% of the 54,280 standard cells that the final netlist
+holds without fill, tie cells, clock tree buffers and the spares themselves.
+
+Every input of a spare cell, the flops' clock and reset included, is tied low through tie cells
+of the cluster (four ``sg13g2_tielo`` a cluster, at most eight inputs each, the kit's fanout
+limit), so a spare flop is held in reset. Every output is left open. The spares, their tie cells and
+the metal revision's tie pairs are placed after the scan chains are stitched and before any
+repair, fixed in place and marked as not to be touched. So no repair sizes, moves or removes them,
+the scan stitcher never sees them, and the clock distribution takes no spare flop as a sink, since
+its clock pin is tied low. Without the marks, the tie repair removed all 304 of their tie cells
+in a trial. The flow stops if one of them moved or changed during placement, and the spare report
+(``make spare-report``) compares the final database with the placed one.
+
+The metal revision's eight tie pairs stand in a stack of eight rows, bit 0 at the bottom, each
+``u_high`` abutting its ``u_low`` on the west, within about 25 um of the eight read-mux gates
+that take the bits.
+

@@ -18,6 +18,9 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # Scan chains, stitched by placement on the RTL's scan ports
 source flow/scan.tcl
 
+# Spare cells and the metal revision's tie pairs, fixed and marked dont_touch ahead of every repair
+source flow/spare.tcl
+
 # Tie cells next to their loads
 repair_tie_fanout [join $tie_low /]
 repair_tie_fanout [join $tie_high /]
@@ -46,6 +49,11 @@ foreach net {VDD VSS} {
     if {[regexp -line {^.*(Warning|WARNING|ERROR).*$} $grid_log line]} {
         utl::error FLW 30 "power grid: $line"
     }
+}
+
+# Spares and revision ties as placed
+if {[spare_state] ne $spare_placed} {
+    utl::error FLW 106 "repair moved, changed or reconnected a spare or metal revision cell"
 }
 
 # Reports

@@ -90,6 +90,21 @@ set max_placed_utilization 0.60
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 
+# Spare cells
+# Clusters on a grid of at most 170 um each way are 120 um from any point at most, which leaves
+# 30 um of the 150 um reach for clusters moved off macros and for their own width. Each tie cell
+# drives at most the Liberty fanout limit. Flops are the plain twin of the functional scan flop,
+# because a scan flop off the chains breaks the scan shift check.
+set spare_pitch 170.0
+set spare_reach 150.0
+set spare_share 0.01
+set spare_mix {sg13g2_dfrbpq_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_2 2 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_a22oi_1 1}
+set spare_cluster_rows 2
+set spare_tie_fanout 8
+# Clusters keep 20 um beyond a macro's halo, out of the rows along an SRAM's pin edge, where its
+# read registers and input hold buffers sit.
+set spare_macro_clearance 20.0
+
 # Timing views of both corners for an OpenROAD stage
 proc read_timing {} {
     global lib_files
