@@ -132,7 +132,7 @@ POWER_SPEF ?= $(if $(wildcard $(FLOW_DIR)/7_final.odb),$(FLOW_DIR)/6_eco.spef)
 POWER_REPORT := $(FLOW_DIR)/reports/power_ratios.txt
 .PHONY: power-report
 power-report: $(POWER_REPORT)
-$(POWER_REPORT): $(POWER_DB) scripts/power_ratios | vectors
+$(POWER_REPORT): $(POWER_DB) scripts/power_ratios scripts/power_ratios.tcl | vectors
 	mkdir -p $(dir $@)
 	scripts/power_ratios $(POWER_DB) $(if $(POWER_NETLIST),--netlist $(POWER_NETLIST)) \
 	    $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --work $(FLOW_DIR)/power > $@.new 2>&1 || true

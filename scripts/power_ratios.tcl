@@ -32,9 +32,25 @@ if {$::env(POWER_SPEF) ne ""} {
 } else {
     estimate_parasitics -placement
 }
-tee -quiet -variable after {report_parasitic_annotation}
+tee -quiet -variable after {report_parasitic_annotation -report_unannotated}
 regexp {Found (\d+) unannotated drivers} $before -> drivers
-regexp {Found (\d+) unannotated drivers} $after -> missing
+
+# Outputs on no net, the spare cells' among them, have no parasitics in any SPEF, so they do not
+# count as missing. The open tie cells of the metal revision are not found by their escaped names
+# and still count, with the unread ports.
+set missing 0
+set open_outputs 0
+foreach line [split $after "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+        incr open_outputs
+        continue
+    }
+    incr missing
+}
+puts "open_outputs $open_outputs"
 puts "parasitics $drivers $missing"
 if {$::env(POWER_SAIF) eq ""} {
     exit
