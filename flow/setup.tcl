@@ -105,6 +105,21 @@ set spare_tie_fanout 8
 # read registers and input hold buffers sit.
 set spare_macro_clearance 20.0
 
+# Drivers of a net that a SPEF left without parasitics, from report_parasitic_annotation
+# -report_unannotated. Outputs on no net, the spare cells' among them, can have no parasitics. The
+# open tie cells of the metal revision are not found by their escaped names and still count.
+proc unannotated_on_nets {report} {
+    set missing 0
+    foreach line [split $report "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] && [get_nets -quiet -of_objects $pin] in {"" NULL}} continue
+        incr missing
+    }
+    return $missing
+}
+
 # Timing views of both corners for an OpenROAD stage
 proc read_timing {} {
     global lib_files

@@ -17,13 +17,17 @@ foreach lib $lib_files($corner) {
 }
 
 # Parasitics
-# Only unloaded drivers may stay without them (unread inputs and the tree's load cells).
+# Only unloaded drivers may stay without them (unread inputs and open outputs).
 tee -quiet -variable before {report_parasitic_annotation}
 read_spef $::env(VIEWS_SPEF)
-tee -quiet -variable after {report_parasitic_annotation}
+tee -quiet -variable after {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $before -> drivers]
-        || ![regexp {Found (\d+) unannotated drivers} $after -> missing] || $missing > 0.01 * $drivers} {
-    utl::error FLW 71 "$::env(VIEWS_SPEF) is not of $::env(VIEWS_DB): $after"
+        || ![regexp {Found (\d+) unannotated drivers} $after -> unannotated]} {
+    utl::error FLW 71 "cannot read the parasitic annotation of $::env(VIEWS_SPEF)"
+}
+set missing [unannotated_on_nets $after]
+if {$missing > 0.01 * $drivers} {
+    utl::error FLW 71 "$::env(VIEWS_SPEF) is not of $::env(VIEWS_DB): $missing of $drivers drivers on a net without parasitics"
 }
 
 # Model constraints

@@ -35,22 +35,7 @@ if {$::env(POWER_SPEF) ne ""} {
 tee -quiet -variable after {report_parasitic_annotation -report_unannotated}
 regexp {Found (\d+) unannotated drivers} $before -> drivers
 
-# Outputs on no net, the spare cells' among them, have no parasitics in any SPEF, so they do not
-# count as missing. The open tie cells of the metal revision are not found by their escaped names
-# and still count, with the unread ports.
-set missing 0
-set open_outputs 0
-foreach line [split $after "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} continue
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
-        incr open_outputs
-        continue
-    }
-    incr missing
-}
-puts "open_outputs $open_outputs"
+set missing [unannotated_on_nets $after]
 puts "parasitics $drivers $missing"
 if {$::env(POWER_SAIF) eq ""} {
     exit
