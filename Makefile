@@ -214,6 +214,23 @@ check-views: views
 update-views: views
 	cd $(VIEWS_DIR) && cp $(COMMITTED_VIEWS) $(CURDIR)/views/
 
+# Metal-only ECO of the final layout from a change list of connections, written to $(ECO_DIR)
+ECO_CHANGES ?= eco/metal_rev1.eco
+ECO_DIR := $(FLOW_DIR)/eco
+.PHONY: metal-eco base-layer-check
+metal-eco: $(ECO_DIR)/7_eco.gds
+$(ECO_DIR)/7_eco.gds: $(FLOW_DIR)/7_final.gds $(ECO_CHANGES) flow/metal_eco.tcl flow/stream.py $(SETUP) constraints/func.sdc
+	mkdir -p $(ECO_DIR)
+	ECO_CHANGES=$(ECO_CHANGES) ECO_DIR=$(ECO_DIR) $(OPENROAD) flow/metal_eco.tcl 2>&1 | tee $(ECO_DIR)/metal_eco.log \
+	    || { rm -f $@; exit 1; }
+
+# Every layer below Metal1 of the ECO'd GDS must equal the final one's. Two 78 MB files of one
+# placement take 3 to 4 minutes, and files of two different placements about 25.
+BASE_LAYER_TIMEOUT ?= 2400
+base-layer-check: $(ECO_DIR)/7_eco.gds
+	scripts/compare_base_layers --timeout $(BASE_LAYER_TIMEOUT) $(ECO_DIR)/7_eco.gds $(FLOW_DIR)/7_final.gds \
+	    2>&1 | tee $(ECO_DIR)/base_layers.txt
+
 # Whole sign-off from a clean checkout: the flow to GDS, every check of the signoff command, then
 # the project's own checks. Every part runs, and the target fails if any part failed.
 .PHONY: signoff

@@ -15,20 +15,7 @@ write_def $flow_dir/7_final.def
 write_verilog -remove_cells $fill_cells $flow_dir/7_final.v
 
 # GDS
-# KLayout merges the cells' and SRAMs' layouts into the streamed DEF.
-set gds_files [list $platform_dir/gds/sg13g2_stdcell.gds]
-foreach master $macro_masters {
-    lappend gds_files $sram_dir/gds/$master.gds
-}
-exec klayout -zz -r flow/stream.py \
-    -rd def_file=$flow_dir/7_final.def \
-    -rd lef_files=[join [concat [list $tech_lef] $lef_files] ,] \
-    -rd gds_files=[join $gds_files ,] \
-    -rd tech_file=$platform_dir/sg13g2.lyt \
-    -rd map_file=$platform_dir/sg13g2.map \
-    -rd top_cell=$design_top \
-    -rd out_file=$flow_dir/7_final.gds \
-    >@ stdout 2>@ stderr
+stream_gds $flow_dir/7_final.def $flow_dir/7_final.gds
 
 # Picture for the records
 exec klayout -zz -r flow/picture.py \

@@ -120,6 +120,24 @@ proc unannotated_on_nets {report} {
     return $missing
 }
 
+# GDS of a written DEF, dateless. KLayout merges the cells' and SRAMs' layouts into it.
+proc stream_gds {def_file gds_file} {
+    global platform_dir sram_dir macro_masters tech_lef lef_files design_top
+    set gds_files [list $platform_dir/gds/sg13g2_stdcell.gds]
+    foreach master $macro_masters {
+        lappend gds_files $sram_dir/gds/$master.gds
+    }
+    exec klayout -zz -r flow/stream.py \
+        -rd def_file=$def_file \
+        -rd lef_files=[join [concat [list $tech_lef] $lef_files] ,] \
+        -rd gds_files=[join $gds_files ,] \
+        -rd tech_file=$platform_dir/sg13g2.lyt \
+        -rd map_file=$platform_dir/sg13g2.map \
+        -rd top_cell=$design_top \
+        -rd out_file=$gds_file \
+        >@ stdout 2>@ stderr
+}
+
 # Timing views of both corners for an OpenROAD stage
 proc read_timing {} {
     global lib_files
