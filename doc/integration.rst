@@ -141,9 +141,16 @@ hclk    fast, 1.32 V, -40 C 0.325    0.450  0.418 0.402            0.445
 The figures are those of ``route-6`` (release 1.1), read from its views, and the earliest and
 latest are rising edges. The mean insertion of ``clk_dsp`` moves by 1.34 ns between the corners
 (2.314 ns slow, 0.977 ns fast), against 2.49 ns in release 1.0, so the chip's tree has that much
-less to absorb between the corners at the sample ports. The spread of ``clk_dsp`` (0.57 ns at the
-slow corner) is the skew between the branches inside the block, and it is already in the block's
-own timing. Each clock pin drives the first trunk buffer 10 um inside the edge, so it loads the
+less to absorb between the corners at the sample ports. The spread of ``clk_dsp`` in the views is
+0.574 ns at the slow corner, the latest minus the earliest arrival in the table above. The timing
+model takes them over every pin that launches data on the clock, the 6,282 register clock pins and
+the six SRAM clock pins, each midway between early and late without the 5% derate. The earliest is
+the clock pin of the SRAM ``u_bank_a.u_table1`` (2.055 ns) and the latest the register
+``u_bank_b.g_gen[0].u_gen.product_sum_q[7]`` (2.629 ns). Over the register clock pins alone the
+spread is 0.524 ns, the README's figure, which the flow's clock report measures with the chip's
+clock buffer at the port, about 0.04 ns later throughout. The mean of the clocks file (2.314 ns)
+also counts only register pins. The spread is skew between branches inside the block and is
+already in the block's own timing. Each clock pin drives the first trunk buffer 10 um inside the edge, so it loads the
 chip's driver with 0.019 pF (``clk_dsp``) and 0.018 pF (``hclk``) at the slow corner, against
 0.122 pF and 0.044 pF in release 1.0.
 
@@ -410,3 +417,139 @@ clock-to-output table of ``a_out_valid`` scaled by 1.1 (0.50 ns off), a fast vie
 corners loaded (it carries the slow corner's conditions, and 188 of its port slacks were off by up
 to 4.1 ns), and a LEF with two north pins swapped. These trials were not repeated on ``route-4``
 or ``route-5``.
+
+Metal-only ECO
+--------------
+
+From release 1.2 a logic fix found after tape-out can be made on the metal masks alone. The base
+layers hold 72 spare cell clusters over the standard-cell area and a pair of tie cells for each bit
+of the metal revision in ``ID`` (*Chuxiong-CFR specification*, sections Spare cells and Identity
+and metal revision), and the flow has a stage that changes connections only. The chip team keeps
+the base masks of the release and orders new masks from Metal1 up.
+
+Running the stage
+~~~~~~~~~~~~~~~~~
+
+The stage starts from the release's final database, which ``make`` rebuilds from the committed
+files, and applies a change list to it::
+
+    make metal-eco ECO_CHANGES=eco/metal_rev1.eco
+    make base-layer-check
+
+``make metal-eco`` runs ``flow/metal_eco.tcl`` on ``build/flow/7_final.odb`` and writes
+``build/flow/eco/``: the changed database and DEF (``7_eco.odb``, ``7_eco.def``), the GDS
+(``7_eco.gds``, streamed as ``7_final.gds`` is), the netlist without fill (``7_eco.v``), the SPEF
+at both corners, the stage report ``metal_eco.rpt``, the router's markers and antenna report, and
+every instance with its master, place, orientation and status before and after.
+
+The stage applies the whole list with odb and checks that every changed net has one driver and
+that no input was left open. It compares every instance, fill included, with the start, and stops
+without writing anything if one was added, removed, moved, turned or given another master. Only
+the changed nets lose their wires. They are routed again by incremental global routing and the
+detailed router, and the fill stays where it is, because it carries only its supply rails on
+Metal1. Nets that the list leaves with no pin are removed. The database is then written, streamed
+and extracted, and timing is reported in functional mode at the slow and fast corners before and
+after. The stage fails if the router leaves a marker or a net breaks an antenna rule, since
+antenna diodes would be new cells. Note that the router may also move the wires of a net next to
+a changed one, and the report lists such nets as moved.
+
+A metal ECO is signed off with its own configuration, ``signoff/chuxiong_cfr_eco.toml``. It points
+at the stage's outputs, holds ports, pins, outline, placement, clock tree and base layers to the
+release's final database by the ``frozen`` check, and proves the new netlist against the RTL at
+the new metal revision, which ``design_eco.json`` sets through the define ``CFR_METAL_REVISION``::
+
+    signoff run signoff/chuxiong_cfr_eco.toml --only lock,frozen,structure,timing,routing,antenna,rtl,lvs,drc --out build/signoff/eco
+
+``-D flow=DIR`` points it at another build folder. The ``equiv`` check is left out, because it
+compares with the release's synthesized netlist, whose metal revision is 0, and so is ``record``,
+since ``runs/signoff.csv`` holds the release's figures.
+
+The change list
+~~~~~~~~~~~~~~~
+
+A change list holds one change a line, applied in order, and ``#`` starts a comment.
+
+================================== ============================================================
+line                               change
+================================== ============================================================
+``net NAME``                       creates a signal net, which must not exist yet
+``disconnect INST PIN [NET]``      takes a connected signal pin off its net, and checks that
+                                   the net is ``NET`` where one is named
+``connect INST PIN NET``           puts an open signal pin on an existing net
+================================== ============================================================
+
+Names are those of the database, as ``7_final.v`` gives them, and brackets may be written with or
+without their backslash. A pin must be disconnected before it is connected elsewhere. Supply pins
+and nets cannot be named and any other word stops the stage, so a change list cannot add, remove,
+move or resize a cell. We name the net on every ``disconnect``, so that a list written for one
+database stops on another. A fix that needs more gates than the clusters near it hold needs new
+base masks.
+
+Spare cells are named ``spare_COLUMN_ROW_TYPE_INDEX`` and their tie cells ``spare_tie_*``. A spare
+gate is used by taking its inputs off the tie net and connecting them and its output to the logic.
+Bit *N* of the metal revision is set by moving its net (``metal_revision[N]``) from
+``u_revision.g_bit[N].u_low`` (pin ``L_LO``) to ``u_revision.g_bit[N].u_high`` (pin ``L_HI``),
+which stands beside it with its output open. Every metal fix should count the value up, so that
+software can tell the masks apart.
+
+The rehearsal's list, ``eco/metal_rev1.eco``, sets the metal revision to 1 and puts two spare
+inverters of cluster 1 1 in series ahead of one input of the ``hclk``-side decode of ``ID`` from
+the held address bit 4. That input stays within ``hclk`` and has more slack than any other load of
+the address bits at both corners (17.0 ns of setup at the slow corner and 0.58 ns of hold at the
+fast corner), while their loads on the ``clk_dsp`` side have 1.2 to 3.5 ns. The register's other
+loads, its scan path among them, stay on the bit. The list names cells of one build (the decode
+gate is ``_43012_``), so it must be written again for each release build.
+
+The base-layer check
+~~~~~~~~~~~~~~~~~~~~
+
+``make base-layer-check`` runs ``scripts/compare_base_layers`` on ``build/flow/eco/7_eco.gds``
+against ``build/flow/7_final.gds``. It reads both files with KLayout, requires one top cell of the
+same name in each, and takes the XOR of every layer that either file holds over the whole top
+cell, cell by cell where the hierarchies agree and flattened where they do not. It prints each
+layer with its class, result and XOR area, and passes only if every layer outside the wiring is
+equal. It fails when a file cannot be read, when the top cells differ, or when it has no verdict
+after 40 minutes.
+
+The base layers are the front-end layers that the kit's KLayout layer table lists ahead of
+Metal1, contacts included, in every datatype: Substrate (40), Activ (1), GatPoly (5), PolyRes
+(128), NWell (31), nBuLay (32), PWell (46), pSD (14), nSD (7), SalBlock (28), ThickGateOx (44) and
+Cont (6). The block's GDS holds five of them: Activ (1/0), GatPoly (5/0), Cont (6/0), pSD (14/0)
+and NWell (31/0). The wiring layers are Metal1 to Metal5, TopMetal1 and TopMetal2 and the vias
+between them in every datatype, and the check names those that changed. Every other layer must be
+equal too, such as the cell boundaries (189/4), the SRAM and digital markers (25/0, 16/0, 63/0)
+and the diode marker (99/31).
+
+Rehearsal
+~~~~~~~~~
+
+Release 1.2 has not been built yet, so the rehearsal so far ran on the final database of a
+development build with spare cells (``spare-1`` after ``eco-try``, see the run table). The stage
+took 25 minutes on 4 threads and gave the same bytes in a second run.
+
+========================= ============ ============
+net                       before (um)  after (um)
+========================= ============ ============
+``metal_revision[0]``     33.60        33.36
+``spare_low_1_1_1``       9.48         6.60
+``eco1_addr4_inverted``   -            0.96
+``eco1_addr4_restored``   -            30.72
+``req_addr[4]``           686.04       723.90
+========================= ============ ============
+
+The net of ``u_high``'s open output was removed, and no other net moved. Over these nets the wire
+grew by 28.50 um on Metal2, 41.16 um on Metal4 and 2.40 um on Metal5 and fell by 5.64 um on Metal3,
+with two more Via1, three fewer Via2 and four more Via4. All 281,714 instances kept their master,
+place, orientation and status, and the router left no marker and no antenna violation. The worst
+slacks of the block did not change (setup +0.129 ns slow, hold +0.070 ns fast). The decode input
+went from 17.017 to 17.215 ns of setup at the slow corner and from 0.577 to 0.515 ns of hold at the
+fast corner, because the rerouted ``req_addr[4]`` loads its register less (0.144 against 0.202 pF)
+and the bit arrives about 0.2 ns sooner.
+
+The base-layer check passed in 220 s: the five base layers and every marker layer are equal, and
+Metal1 to Metal5 and Via1 to Via4 changed. Release 1.1's GDS against the development build's fails
+on all five base layers and on the diode marker, in 25 minutes. The sign-off run of the rehearsal
+passed lock, frozen (7 of 7), structure, timing, routing, antenna, rtl and LVS. The rtl check
+proved the changed netlist against the RTL at metal revision 1, with 6 of 19,862 compare points
+resting on random cycles; against revision 0 the same netlist fails at ``u_regs.rdata[0]``, the
+read register that takes the bit. Its DRC had not finished when this was written.

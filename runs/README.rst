@@ -85,6 +85,15 @@ place-6     3f8edae placement, new scan     +0.02  0      -0.55  -          -   
 cts-6       3f8edae clock tree              +0.282 0      +0.100 -          -          1,177,196  clock_distribution
 grt-6       3f8edae global route            +0.100 0      +0.098 0          -          1,181,242  clock_distribution
 route-6     3f8edae detailed route, GDS     +0.098 0      +0.054 0          0 (router) 1,181,313  clock_distribution
+rebuild-1.1 3f8edae views, byte-equal       +0.098 0      +0.054 0          0 (router) 1,181,313  rebuild11_views
+spare-1     trial   detailed route, GDS     +0.025 0      +0.065 0          0 (router) -          release12_work
+eco-try     0fcc70d ECO on spare-1          +0.129 0      +0.070 -          0 (router) -          release12_work
+spare-2     trial   detailed route, GDS     +0.077 0      +0.051 0          0 (router) 1,165,317  release12_work
+place-d12   trial   placement, spares       +0.05  0      -0.55  -          -          1,165,317  release12_work
+cts-d12     trial   clock tree              +0.270 0      +0.097 -          -          1,192,356  release12_work
+grt-d12     trial   global route            -0.002 0      +0.077 0          -          1,196,180  release12_work
+route-d12   trial   detailed route          +0.054 0      +0.080 0          0 (router) 1,196,338  release12_work
+eco-d12     trial   ECO, 1 buffer, 2 sizes  +0.141 0      +0.067 -          0 (router) 1,196,398  release12_work
 =========== ======= ======================= ====== ====== ====== ========== ========== ========== ==================
 
 The placement overflow of ``place-trial`` is the global placer's routability estimate (GPL-0042,
@@ -137,6 +146,17 @@ Runs ``place-6`` to ``route-6`` are the release build of release 1.1: one empty 
 ``make signoff SIGNOFF_ARGS=--record`` at commit 3f8edae (2026-12-25, 09:58 to 13:44 UTC, 8
 threads), whose ECO stage found nothing to fix, so ``route-6``'s database is the one streamed.
 ``place-6`` has ``place-5``'s area, since the scan order changes only connections.
+
+``rebuild-1.1`` built release 1.1 once more from a clean clone at 3f8edae into an empty folder of
+its own with ``make views`` (8 threads, 2026-12-25, 14:24 to 16:02 UTC); every view came out byte
+for byte equal to the release notes' checksums (``rebuild11_views.txt``).
+
+Runs ``spare-1`` to ``eco-d12`` are the work toward release 1.2 (``release12_work``): the ``ID``
+register's RTL with spare cells, first in development folders at 4 threads (``spare-1`` with
+clusters at the macro halos, ``spare-2`` with 20 um clearance; ``spare-2``'s figures are after its
+ECO stage, and its area is at placement), then ``d12``, one ``make signoff`` at 8 threads in a copy
+of the tree with the RTL and flow of 471c3a4 except the ECO stage's margin rule of 0fcc70d.
+``eco-try`` ran that rule's ECO stage on ``spare-1``'s routed database.
 
 ``signoff.csv`` in this folder is generated: the sign-off command writes it with ``--record``. It
 was first written on ``route-2`` (``closure_second``), then on the release build of release 1.0

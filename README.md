@@ -10,6 +10,8 @@ from a 300-cycle delayed copy of each band. It is hardened flat on IHP SG13G2 wi
 
 ![Clock distribution of route-6 over the floorplan: the trunk orange, tree buffers blue, clock gates red, a line from each to the driver of its clock](runs/clock_tree_route6.png)
 
+![Placement of route-6 by unit, with the SRAM macros and the pin groups labeled: the samples enter and leave on the north edge, the front end fills the west and middle, each band's pulse bank sits above its tables on the south edge](runs/placement_route6.png)
+
 ## RTL freeze
 
 The RTL is frozen at commit 7252bba. Its first synthesis (50,138 cells; 856,780 um2 of scan-netlist
@@ -19,7 +21,9 @@ outline is fixed in `flow/setup.tcl` from then on, and later RTL changes need a 
 report, a review or a failing test. The last two RTL changes before the freeze had their reason from
 `route-1`'s power report: a root clock gate for each band (2a0641d), and a ring in place of the
 shift register of the delay lines' valid record (7252bba); the run record *Second pass* gives the
-figures.
+figures. For release 1.2 the freeze was lifted for the `ID` register alone (102412e), which the
+metal-only ECO needs, and the specification describes it (section Identity and metal revision).
+The outline is unchanged.
 
 ## Targets and results
 
@@ -27,8 +31,9 @@ Figures come from release 1.1, the release build `route-6`: RTL 7252bba and the 
 constraints and checks of commit 3f8edae, built by one `make signoff SIGNOFF_ARGS=--record` into
 an empty `build/` on this machine (2026-12-25, 8 threads), whose views were copied into `views/`
 as `make views` built them and committed in 945a1f7 before its sign-off run read them, and then
-`signoff run signoff/chuxiong_cfr.toml --release` on the same build. The commits after 945a1f7
-change only documents, records and `runs/signoff.csv`. Release 1.0 (`route-5`) is recorded in
+`signoff run signoff/chuxiong_cfr.toml --release` on the same build. The commits from 945a1f7 to
+1309f1a change only documents, records and `runs/signoff.csv`; the commits after them are the
+work toward release 1.2, which is not released yet (section *Release 1.2 in progress*). Release 1.0 (`route-5`) is recorded in
 commit 30c8787 (`30c878714c41d69edf8d412b27b86df3c964b5f0`); to rebuild it, run
 `git checkout 30c8787` in a clean clone and then `make signoff SIGNOFF_ARGS=--release`, as
 `rebuild-5` did (recorded in c6a48f2, see *Status*).
@@ -66,13 +71,21 @@ report on the final database with extracted wires (`7_clock_tree.txt`) and by
 | figure | release 1.0 (route-5) | release 1.1 target | release 1.1 (route-6) | status |
 | --- | --- | --- | --- | --- |
 | `clk_dsp` mean insertion delay, slow | 4.299 ns | at most 3.0 ns | 2.354 ns | met |
-| `clk_dsp` spread over register and SRAM clock pins, slow | 1.630 ns | at most 0.6 ns | 0.524 ns | met |
+| `clk_dsp` spread over register clock pins, slow | 1.630 ns | at most 0.6 ns | 0.524 ns | met |
 | slew at every pin of the clock trees, slow | 588 ps | at most 300 ps | 244 ps (`make clock-slew`: PASS in both modes, 0 of 9,506 pins over) | met |
 | clock-pin slew, typical (sign-off) | 112 ps | at most 150 ps | 128.5 ps | met |
 | full-load power, typical, cells | 45.672 mW | at most 42.0 mW | 41.421 mW | met |
 | partial load / full load | 44.7% | at most 44.0% | 43.3% | met |
 | idle / full load | 11.2% | at most 15% | 9.1% | met |
 | scan-input delay gates, hold buffers | 1,027, 752 | together at most 889 | 17, 356 (373) | met |
+
+The spread is the latest minus the earliest clock arrival over the 6,282 register clock pins of
+`clk_dsp`, each taken midway between its early and late arrival (5% OCV), as
+`scripts/report_clock_tree.tcl` measures it on the final database with its own extraction and the
+chip's clock buffer at the port. The six SRAM clock pins are left out and compared with their read
+registers instead. Counted with them the spread is 0.574 ns, because the clock pin of
+`u_bank_a.u_table1` arrives 0.05 ns before the earliest register; the integration notes give that
+wider figure from the views.
 
 The clock distribution is the specification's section Clock distribution: a trunk of
 `sg13g2_buf_16` from each clock pin to a hub between the band root gates, every clock gate at the
@@ -110,6 +123,36 @@ the kit's Liberty views at three corners; the SRAMs are black boxes for DRC and 
 30c8787 and gave byte-equal text views and netlists, and its `--release` run ended on the mutant
 score alone (excerpt in `runs/rebuild5_release.txt`).
 
+## Release 1.2 in progress
+
+Release 1.2 makes the base layers ready for a metal-only fix and is not built yet, so the tables
+above still give release 1.1. On main it adds:
+
+- `ID` at offset 0x01C (read-only, 0xCFB20100: block code, base-layer revision 1, metal revision
+  0), whose eight metal revision bits each come from one of a pair of tie cells placed side by
+  side (102412e; *Chuxiong-CFR interface*, section Register map);
+- 72 clusters of 11 spare cells on a grid over the core, placed before repair and kept by it, and
+  `make spare-report`, which `make signoff` runs (471c3a4);
+- `make metal-eco`, a stage that applies a change list of connections to the final database, with
+  `make base-layer-check` and a sign-off configuration of its own (ab11671; *Chuxiong-CFR
+  integration notes*, section Metal-only ECO);
+- clock runs that go round a macro to its far-side clock pin (c5e1c81), an ECO stage that sizes
+  setup paths under its 0.1 ns margin (0fcc70d), and parasitic checks that leave out the open
+  spare outputs (1eda4e9, fac19fd).
+
+The development build `d12` (one `make signoff` at 8 threads in a copy of the tree at 471c3a4 with
+the ECO stage before 0fcc70d; `runs/release12_work.rst`) met every release 1.1 target on its final
+database: setup +0.141 ns and hold +0.067 ns in the flow's ECO stage, `clk_dsp` mean insertion
+2.338 ns and spread 0.512 ns, slowest tree pin 192.9 ps, clock-pin slew 111.4 ps, full load
+41.441 mW, partial 43.3%, idle 9.2%, 20 scan-input delay gates and 334 hold buffers, utilization
+59.3%, and 792 spare cells (1.46% of 54,280 counted cells) within 111.5 um of every row point. Its
+sign-off run passed every check that had ended when this was written (gate-level simulation with
+the `ID` reads, equivalence, rtl, LVS, timing, IR and the rest), with DRC still running and the
+`rebuilt` check failing as expected against release 1.1's committed views; its project checks
+passed. A first view build of `d12` stopped on the open spare outputs, which fac19fd fixed. The
+metal-only ECO was rehearsed on a development database (integration notes, section Metal-only
+ECO), and release 1.1 was built once more with byte-equal views (`runs/rebuild11_views.txt`).
+
 ## Hand-off views
 
 `make views` builds every view of the final layout into `build/views/`: the GDS, the LEF
@@ -131,10 +174,11 @@ each view, and *Chuxiong-CFR release notes* gives their sizes and checksums.
 | `tb/`, `tests/` | self-checking testbench, its cases (`tests/cases/`), scan and four-state benches |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with the block's settings in `flow/setup.tcl` |
-| `scripts/` | the project's own checks (floorplan rules, scan shift, four-state run, power ratios, clock gating, utilization, clock tree figures and clock-path slew) |
+| `scripts/` | the project's own checks (floorplan rules, scan shift, four-state run, power ratios, clock gating, utilization, clock tree figures, clock-path slew, spare cells and the base-layer comparison) |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review |
-| `runs/` | table of runs, run records, layout and clock tree pictures |
+| `runs/` | table of runs, run records, layout, clock tree and placement pictures |
+| `eco/` | change lists of the metal-only ECO stage |
 | `views/` | committed hand-off views of the release build, generated by `make views` |
 
 ## Tools
