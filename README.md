@@ -149,7 +149,9 @@ database: setup +0.141 ns and hold +0.067 ns in the flow's ECO stage, `clk_dsp` 
 sign-off run passed every check that had ended when this was written (gate-level simulation with
 the `ID` reads, equivalence, rtl, LVS, timing, IR and the rest), with DRC still running and the
 `rebuilt` check failing as expected against release 1.1's committed views; its project checks
-passed. A first view build of `d12` stopped on the open spare outputs, which fac19fd fixed. The
+passed. A first view build of `d12` stopped on the open spare outputs, which fac19fd fixed; its
+views built again with that fix passed the view check (940 port slacks, largest difference
+0.032 ns). The
 metal-only ECO was rehearsed on a development database (integration notes, section Metal-only
 ECO), and release 1.1 was built once more with byte-equal views (`runs/rebuild11_views.txt`).
 
@@ -199,6 +201,7 @@ description, the testbench, coverage and mutants; its verdict is OPEN while the 
 in the pending list. CI runs `make ci-flow` before it (synthesis,
 floorplan, power grid and placement, the floorplan and scan rule check, and `signoff --early` on
 the placed database), so that its output ends on the test command's verdict. A clean-clone run of
-`.ci/run` at commit b62e304 with an empty HOME, on 2026-12-25, took 11 min 21 s, exited 0 and
-ended on `36 passed, 1 failed` (the pending mutant item). `make all` continues through clock tree, routing and GDS, and `make signoff`
+`.ci/run` at commit 5817978 with an empty HOME, on 2026-12-25, took 12 min 53 s, exited 0 and
+ended on `35 passed, 1 failed` (the pending mutant item). Release 1.1's run at b62e304 counted
+36, because the lock then held three files and now holds only the limits. `make all` continues through clock tree, routing and GDS, and `make signoff`
 rebuilds everything from a clean checkout and runs the whole sign-off and the project's own checks.
