@@ -203,5 +203,6 @@ floorplan, power grid and placement, the floorplan and scan rule check, and `sig
 the placed database), so that its output ends on the test command's verdict. A clean-clone run of
 `.ci/run` at commit 5817978 with an empty HOME, on 2026-12-25, took 12 min 53 s, exited 0 and
 ended on `35 passed, 1 failed` (the pending mutant item). Release 1.1's run at b62e304 counted
-36, because the lock then held three files and now holds only the limits. `make all` continues through clock tree, routing and GDS, and `make signoff`
+36, because the lock check then had three items (files, pending list and limits) and now has two
+(files and limits). `make all` continues through clock tree, routing and GDS, and `make signoff`
 rebuilds everything from a clean checkout and runs the whole sign-off and the project's own checks.
