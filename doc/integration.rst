@@ -524,7 +524,8 @@ Rehearsal
 ~~~~~~~~~
 
 Release 1.2 has not been built yet, so the rehearsal so far ran on the final database of a
-development build with spare cells (``spare-1`` after ``eco-try``, see the run table). The stage
+development build with spare cells (``spare-1``, whose ECO stage ran the margin rule of
+``eco-try``; see the run table). The stage
 took 25 minutes on 4 threads and gave the same bytes in a second run.
 
 ========================= ============ ============
@@ -549,7 +550,13 @@ and the bit arrives about 0.2 ns sooner.
 The base-layer check passed in 220 s: the five base layers and every marker layer are equal, and
 Metal1 to Metal5 and Via1 to Via4 changed. Release 1.1's GDS against the development build's fails
 on all five base layers and on the diode marker, in 25 minutes. The sign-off run of the rehearsal
-passed lock, frozen (7 of 7), structure, timing, routing, antenna, rtl and LVS. The rtl check
-proved the changed netlist against the RTL at metal revision 1, with 6 of 19,862 compare points
-resting on random cycles; against revision 0 the same netlist fails at ``u_regs.rdata[0]``, the
-read register that takes the bit. Its DRC had not finished when this was written.
+(``--only lock,frozen,drc,lvs,timing,rtl,structure,routing,antenna``, 6 threads, 135 minutes)
+ended ``SIGNOFF PARTIAL`` with all 16 checks passed: DRC with no marker (8,089 s, density not
+checked), LVS 11 of 11, timing in both modes at every corner (shift setup +17.55 ns), frozen 7 of
+7 and rtl. The rtl check proved the changed netlist against the RTL at metal revision 1, with 6 of
+19,862 compare points resting on random cycles; against revision 0 the same netlist fails at
+``u_regs.rdata[0]``, the read register that takes the bit. The frozen check's figures count one
+removed cell, ``u_revision.g_bit[0].u_low``, which is still placed but now drives nothing. The
+``record`` check was left out, since ``runs/signoff.csv`` has no row for the ECO configuration and
+``--record`` would rewrite it. Neither the testbench nor gate-level simulation has been run at
+metal revision 1.

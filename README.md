@@ -152,7 +152,8 @@ the `ID` reads, equivalence, rtl, LVS, timing, IR and the rest), with DRC still 
 passed. A first view build of `d12` stopped on the open spare outputs, which fac19fd fixed; its
 views built again with that fix passed the view check (940 port slacks, largest difference
 0.032 ns). The
-metal-only ECO was rehearsed on a development database (integration notes, section Metal-only
+metal-only ECO was rehearsed on a development database, all 16 checks of its sign-off run passing,
+DRC included (integration notes, section Metal-only
 ECO), and release 1.1 was built once more with byte-equal views (`runs/rebuild11_views.txt`).
 
 ## Hand-off views
