@@ -98,10 +98,12 @@ trees. `runs/clock_distribution.rst` records the trials and the build.
 The block is **not signed off**, and the only item open is the mutant score, as in release 1.0.
 The sign-off run of `route-6` (`--record`) ended `SIGNOFF OPEN chuxiong_cfr (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record`, and the run with
 `--release` on the same build ended `SIGNOFF FAIL chuxiong_cfr (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults`. Mutants catch 25 of 30 on the default
-draw against 85% (pending). The survivor in a root gate's hold counter changes only the cycle in
-which a band's root clock stops, so only power, and sign-off's bench rules keep the bench at the
-ports; two are invariants of the allocator, one is a CORDIC adder bit beyond the range of its
-inputs, and one an interpolator tap source that the band B slot cadence never selects. The control
+draw against 85% (pending). The survivor in a root gate's hold counter reopens an idle band's root
+clock for 511 of every 512 cycles, so only power changes, and sign-off's bench rules keep the bench
+at the ports. Two are invariants of the allocator, one is a CORDIC adder bit beyond the range of its
+inputs, and one an interpolator tap select that band B's slot spacing of at most three cycles never
+reaches. A second reading of all seven survivors of both draws for release 1.2 found no stimulus
+within the specification that reaches a port (testbench runs document, Mutants that survive). The control
 draw catches 18 of 20 (bar 14); its two survivors are the root gate's hold counter again and a
 queue entry's compare for a generator it never holds. The draws of seeds 1, 2 and 3 catch 29, 26
 and 26.
