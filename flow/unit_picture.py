@@ -10,7 +10,8 @@ BAND_B = [("u_band_in_b", 0x1f77b4, "port registers"), ("u_delay_b", 0x9ecae1, "
 SHARED = [("u_front", 0x2ca02c, "interpolator, CORDICs, peak, reciprocal, scale"), ("u_alloc", 0x9467bd, "allocator"),
           ("u_regs", 0xe377c2, "register bank, clk_dsp side"), ("u_ahb", 0xbcbd22, "AHB-Lite slave, hclk side")]
 OTHER = [("g_root[0]", 0x8c564b, "band A root clock gate"), ("g_root[1]", 0x5b3a29, "band B root clock gate"),
-         ("u_rst_sync", 0x000000, "reset synchronizers"), ("clock tree", 0xa0a0a0, "trunk and tree buffers"),
+         ("u_rst_sync", 0x000000, "reset synchronizers"), ("u_revision", 0xffd700, "metal revision tie pairs"),
+         ("spare cells", 0x606060, "spare cell clusters and their ties"), ("clock tree", 0xa0a0a0, "trunk and tree buffers"),
          ("none", 0xd0d0d0, "no unit found")]
 COLUMNS = [("band A", BAND_A), ("band B", BAND_B), ("both bands", SHARED), ("other", OTHER)]
 PIN_COLOURS = {"A in": 0xd62728, "A out": 0xd62728, "B in": 0x1f77b4, "B out": 0x1f77b4}

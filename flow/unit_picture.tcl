@@ -27,6 +27,8 @@ foreach inst [$block getInsts] {
     lappend cells $inst
     if {[regexp {^clk(trunk|edge|upper|align|leaf)_} $name]} {
         dict set unit_of $index "clock tree"
+    } elseif {[string match spare_* $name]} {
+        dict set unit_of $index "spare cells"
     } elseif {[regexp {^([^.]+)\.} $name -> prefix]} {
         dict set unit_of $index [string map {\\ {}} $prefix]
     }
