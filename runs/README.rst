@@ -94,6 +94,12 @@ cts-d12     trial   clock tree              +0.270 0      +0.097 -          -   
 grt-d12     trial   global route            -0.002 0      +0.077 0          -          1,196,180  release12_work
 route-d12   trial   detailed route          +0.054 0      +0.080 0          0 (router) 1,196,338  release12_work
 eco-d12     trial   ECO, 1 buffer, 2 sizes  +0.141 0      +0.067 -          0 (router) 1,196,398  release12_work
+place-7     62a215a placement, spares       +0.05  0      -0.55  -          -          1,165,317  release12_work
+cts-7       62a215a clock tree              +0.270 0      +0.097 -          -          1,192,356  release12_work
+grt-7       62a215a global route            -0.002 0      +0.077 0          -          1,196,180  release12_work
+route-7     62a215a detailed route          +0.054 0      +0.080 0          0 (router) 1,196,338  release12_work
+eco-7       62a215a ECO, 1 buffer, 2 sizes  +0.141 0      +0.067 -          0 (router) 1,196,398  release12_work
+metal-eco-7 62a215a metal-only ECO on eco-7 +0.141 0      +0.067 -          0 (router) 1,196,398  metal_eco_rehearsal
 =========== ======= ======================= ====== ====== ====== ========== ========== ========== ==================
 
 The placement overflow of ``place-trial`` is the global placer's routability estimate (GPL-0042,
@@ -158,7 +164,16 @@ ECO stage, and its area is at placement), then ``d12``, one ``make signoff`` at 
 of the tree with the RTL and flow of 471c3a4 except the ECO stage's margin rule of 0fcc70d.
 ``eco-try`` ran that rule's ECO stage on ``spare-1``'s routed database.
 
+Runs ``place-7`` to ``eco-7`` are the release build of release 1.2: one empty ``build/`` and one
+``make signoff SIGNOFF_ARGS=--record`` at commit 62a215a (2026-12-25 from 21:09 UTC, 8 threads).
+Every stage's database and report came out byte for byte equal to ``d12``'s where they were
+compared (placement report, clock tree database, final netlist and DEF), since the ECO stage's
+newer miss rule sized the same cells there. ``eco-7`` is the database that the finish stage
+streamed, and ``route-7`` names the release build as a whole. ``metal-eco-7`` is the rehearsal of
+the metal-only ECO on ``eco-7``'s final database (``metal_eco_rehearsal``), at 4 threads in a
+folder of its own; its area is unchanged, because it adds no cell.
+
 ``signoff.csv`` in this folder is generated: the sign-off command writes it with ``--record``. It
 was first written on ``route-2`` (``closure_second``), then on the release build of release 1.0
-(``closure``) and last on ``route-6`` (release 1.1); the ``record`` check compares later runs with
-it.
+(``closure``), on ``route-6`` (release 1.1) and last on ``route-7`` (release 1.2); the ``record``
+check compares later runs with it.

@@ -96,3 +96,14 @@ gating share 95.4%, utilization 59.3%, power ratios (with 1eda4e9), clock-path s
 The figures of ``spare-1`` and ``spare-2`` come from their flow logs at 4 threads under load, and
 ``d12``'s from its flow's reports (``7_clock_tree.txt``, the ECO stage's log) and from the checks
 above; none of them is a sign-off figure of a release.
+
+Release build route-7
+---------------------
+
+``route-7`` ran one ``make signoff SIGNOFF_ARGS=--record`` at 62a215a into an empty ``build/``, 8
+threads, from 21:09 UTC. The flow reached GDS in 1 h 14 min and repeated ``d12`` exactly: the
+placement report, the clock tree database, the final netlist and the DEF are byte for byte the
+same, so every flow figure in the table above holds for ``route-7`` too. The ECO stage of
+0fcc70d, which counts setup under 0.1 ns as a miss, found the slew miss and the two setup paths
+that ``d12``'s stage had fixed and made the same edits. The release notes, section Release 1.2,
+give the sign-off figures.
