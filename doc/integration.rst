@@ -7,13 +7,15 @@ the samples of both bands on 132 pins. The bus, clocks, resets and scan enter on
 block holds its own clock trees, its power grid up to TopMetal1 and six SRAM macros, and the chip
 reaches it through the views listed at the end of this page.
 
-Unless a figure names another run, it comes from the release build ``route-6`` of release 1.1
-(RTL 7252bba, flow scripts of commit 3f8edae, built into an empty build directory) and from the
-views that ``make views`` built from it, which are the ones committed in 945a1f7. The block is not
-signed off on ``route-6``, because its sign-off run leaves the mutant score open (25 of 30 caught
-against a bar of 85%). *Chuxiong-CFR release notes*, section Release 1.1, gives the verdicts.
-Setup and hold, the port windows, clock-pin slew, the electrical checks (clock fanout and the SRAM
-read-pin load among them) and static IR drop passed in that run.
+The hand-off views are those of release 1.2, built by ``make views`` from the release build
+``route-7`` (the RTL, flow scripts and checks of commit 62a215a, built into an empty build
+directory) and committed in 8b04315. Figures name the run they come from. A figure that names no
+run is from ``route-6``, the release build of release 1.1, and was not read again on ``route-7``.
+The block is not signed off on either build, because the sign-off run leaves the mutant score
+open (25 of 30 caught against a bar of 85%). *Chuxiong-CFR release notes*, sections Release 1.2
+and Release 1.1, give the verdicts. Setup and hold, the port windows, clock-pin slew, the
+electrical checks (clock fanout and the SRAM read-pin load among them) and static IR drop passed
+in both runs.
 
 Pin map
 -------
@@ -24,7 +26,7 @@ the neighbor's order from west to east: A in, B in, B out, A out, each as valid,
 to bit 0, then Q from bit 15 to bit 0. Each group is centered over the logic that serves it, so
 there are gaps between the groups. On the west edge the pins run from north to south.
 
-The table below is generated from the LEF view of ``route-5``, which ``route-6`` gives byte for byte, by ``tclsh flow/views_pins.tcl
+The table below is generated from the LEF view of ``route-5``, which ``route-6`` and ``route-7`` give byte for byte, by ``tclsh flow/views_pins.tcl
 views/chuxiong_cfr.lef``. Coordinates are pin centers in um from the block's lower left corner,
 and the order counts along the edge (west to east on the north edge, north to south on the west
 edge).
@@ -98,19 +100,19 @@ input and output, scan and functional, takes 10 ns at each end of the 40 ns peri
 has no budget against a clock, but its wire to the reset synchronizer is held within one
 ``clk_dsp`` period (6.944 ns).
 
-The block's own worst port slacks on ``route-6`` (``scripts/check_views``, block side, in ns) show
+The block's own worst port slacks on ``route-7`` (``scripts/check_views``, block side, in ns) show
 what is left for the chip beyond these budgets:
 
 =================== ============ ============ ============ ============
 ports               slow setup   slow hold    fast setup   fast hold
 =================== ============ ============ ============ ============
-sample inputs       1.921        0.642        3.305        0.215
-sample outputs      2.800        0.298        3.479        0.083
-AHB inputs          5.438        0.273        7.998        0.071
-AHB outputs         8.192        0.630        8.914        0.209
-``hresetn``         7.513        0.435        8.663        0.146
-``scan_in``         1.486        0.431        2.557        0.123
-``scan_out``        2.004        0.529        2.797        0.180
+sample inputs       1.867        0.691        3.260        0.254
+sample outputs      3.286        0.340        3.689        0.105
+AHB inputs          6.442        0.313        8.353        0.084
+AHB outputs         8.257        0.425        8.962        0.128
+``hresetn``         6.998        0.833        8.428        0.309
+``scan_in``         1.085        0.739        2.435        0.258
+``scan_out``        1.986        0.616        2.749        0.216
 =================== ============ ============ ============ ============
 
 Bits 31 to 18 of ``hwdata`` and ``htrans[0]`` have no timed path in the block, so they have no
@@ -132,40 +134,40 @@ All times are from the block's clock pin with an ideal edge there, in ns.
 ======= =================== ======== ====== ===== ================ ===============
 clock   corner              earliest latest mean  reference, early reference, late
 ======= =================== ======== ====== ===== ================ ===============
-clk_dsp slow, 1.08 V, 125 C 2.055    2.629  2.314 2.198            2.429
-hclk    slow, 1.08 V, 125 C 0.770    1.073  0.989 0.948            1.048
-clk_dsp fast, 1.32 V, -40 C 0.867    1.110  0.977 0.928            1.026
-hclk    fast, 1.32 V, -40 C 0.325    0.450  0.418 0.402            0.445
+clk_dsp slow, 1.08 V, 125 C 2.042    2.561  2.298 2.183            2.413
+hclk    slow, 1.08 V, 125 C 0.672    0.936  0.883 0.863            0.954
+clk_dsp fast, 1.32 V, -40 C 0.861    1.070  0.968 0.919            1.016
+hclk    fast, 1.32 V, -40 C 0.291    0.403  0.381 0.373            0.413
 ======= =================== ======== ====== ===== ================ ===============
 
-The figures are those of ``route-6`` (release 1.1), read from its views, and the earliest and
-latest are rising edges. The mean insertion of ``clk_dsp`` moves by 1.34 ns between the corners
-(2.314 ns slow, 0.977 ns fast), against 2.49 ns in release 1.0, so the chip's tree has that much
+The figures are those of ``route-7`` (release 1.2), read from its views, and the earliest and
+latest are rising edges. The mean insertion of ``clk_dsp`` moves by 1.33 ns between the corners
+(2.298 ns slow, 0.968 ns fast), against 2.49 ns in release 1.0, so the chip's tree has that much
 less to absorb between the corners at the sample ports. The spread of ``clk_dsp`` in the views is
-0.574 ns at the slow corner, the latest minus the earliest arrival in the table above. The timing
-model takes them over every pin that launches data on the clock, the 6,282 register clock pins and
-the six SRAM clock pins, each midway between early and late without the 5% derate. The earliest is
-the clock pin of the SRAM ``u_bank_a.u_table1`` (2.055 ns) and the latest the register
-``u_bank_b.g_gen[0].u_gen.product_sum_q[7]`` (2.629 ns). Over the register clock pins alone the
-spread is 0.524 ns, the README's figure, which the flow's clock report measures with the chip's
-clock buffer at the port, about 0.04 ns later throughout. The mean of the clocks file (2.314 ns)
-also counts only register pins. The spread is skew between branches inside the block and is
-already in the block's own timing. Each clock pin drives the first trunk buffer 10 um inside the edge, so it loads the
-chip's driver with 0.019 pF (``clk_dsp``) and 0.018 pF (``hclk``) at the slow corner, against
-0.122 pF and 0.044 pF in release 1.0.
+0.518 ns at the slow corner, the latest minus the earliest arrival in the table above (0.574 ns in
+release 1.1). The timing model takes them over every pin that launches data on the clock, the
+6,282 register clock pins and the six SRAM clock pins, each midway between early and late without
+the 5% derate. Over the register clock pins alone the spread is 0.512 ns, the README's figure,
+which the flow's clock report measures with the chip's clock buffer at the port, about 0.04 ns
+later throughout. In that report the clock pin of the SRAM ``u_bank_a.u_table0`` (2.083 ns) is
+the only one earlier than every register (2.089 ns), which makes the difference. The mean of the
+clocks file (2.298 ns) also counts only register pins. The spread is skew between branches inside
+the block and is already in the block's own timing. Each clock pin drives the first trunk buffer
+10 um inside the edge, so it loads the chip's driver with 0.019 pF (``clk_dsp``) and 0.018 pF
+(``hclk``) at the slow corner in ``route-6``, against 0.122 pF and 0.044 pF in release 1.0.
 
 The sign-off run allows a port window of 0.5 ns for ``clk_dsp`` and 0.6 ns for ``hclk``, so every
 port register must be clocked within that time of its clock's mean arrival. It measures the window
-against its own mean over the tree's clock pins (2.354 ns for ``clk_dsp`` at the slow corner), which
-is a little later than the mean of the clock file. On ``route-6`` no port register is outside it:
+against its own mean over the tree's clock pins (2.338 ns for ``clk_dsp`` at the slow corner), which
+is a little later than the mean of the clock file. On ``route-7`` no port register is outside it:
 
 ======= ======== =========== ========== ==============
 clock   corner   window (ns) limit (ns) port registers
 ======= ======== =========== ========== ==============
-clk_dsp slow     0.168       0.5        0 of 147 over
-clk_dsp typical  0.105       0.5        0 of 147 over
-clk_dsp fast     0.081       0.5        0 of 147 over
-hclk    slow     0.220       0.6        0 of 51 over
+clk_dsp slow     0.153       0.5        0 of 147 over
+clk_dsp typical  0.097       0.5        0 of 147 over
+clk_dsp fast     0.068       0.5        0 of 147 over
+hclk    slow     0.210       0.6        0 of 52 over
 ======= ======== =========== ========== ==============
 
 With the spread of ``clk_dsp`` down to about 0.5 ns, the port registers sit well inside the window
@@ -201,25 +203,26 @@ Scan
 ----
 
 The block has eight scan chains, stitched by placement. Every clock gate has ``scan_en`` as its
-test enable. Chain 0 starts with the 51 ``hclk`` flops and goes on through the lockup latch
-``scan_lockup_0`` into 740 ``clk_dsp`` flops. The latch is an ``sg13g2_dllrq_1`` that is open while
+test enable. Chain 0 starts with the 52 ``hclk`` flops and goes on through the lockup latch
+``scan_lockup_0`` into 739 ``clk_dsp`` flops. The latch is an ``sg13g2_dllrq_1`` that is open while
 the clock of the last ``hclk`` flop is low. The other seven chains hold ``clk_dsp`` flops only. The
-eight synchronizer flops are left off the chains. Each chain takes the registers of one clock net
-after another, so neighbors share a leaf tree of the clock except where the chain passes to the
-next net; the column nets counts the clock nets of each chain, and no net is split between two
-chains. Chain lengths, wire and nets are from the flow's scan report of ``route-6``.
+eight synchronizer flops and the 144 spare flops are left off the chains. Each chain takes the
+registers of one clock net after another, so neighbors share a leaf tree of the clock except where
+the chain passes to the next net; the column nets counts the clock nets of each chain, and no net
+is split between two chains. Chain lengths, wire and nets are from the flow's scan report of
+``route-7``.
 
 ===== ============== =============== ====== ========= ====== =====================================
 chain input          output          flops  wire (um) nets   clocks
 ===== ============== =============== ====== ========= ====== =====================================
-0     ``scan_in[0]`` ``scan_out[0]`` 791       16,529     14 ``hclk`` 51, latch, ``clk_dsp`` 740
-1     ``scan_in[1]`` ``scan_out[1]`` 791       16,890     39 ``clk_dsp``
-2     ``scan_in[2]`` ``scan_out[2]`` 791       22,722     29 ``clk_dsp``
-3     ``scan_in[3]`` ``scan_out[3]`` 791       24,656     22 ``clk_dsp``
-4     ``scan_in[4]`` ``scan_out[4]`` 791       24,300     22 ``clk_dsp``
-5     ``scan_in[5]`` ``scan_out[5]`` 791       19,340     14 ``clk_dsp``
-6     ``scan_in[6]`` ``scan_out[6]`` 791       20,225     24 ``clk_dsp``
-7     ``scan_in[7]`` ``scan_out[7]`` 792       20,241     27 ``clk_dsp``
+0     ``scan_in[0]`` ``scan_out[0]`` 791       21,001     34 ``hclk`` 52, latch, ``clk_dsp`` 739
+1     ``scan_in[1]`` ``scan_out[1]`` 791       15,466     38 ``clk_dsp``
+2     ``scan_in[2]`` ``scan_out[2]`` 791       17,447     14 ``clk_dsp``
+3     ``scan_in[3]`` ``scan_out[3]`` 792       26,413     15 ``clk_dsp``
+4     ``scan_in[4]`` ``scan_out[4]`` 791       21,582     24 ``clk_dsp``
+5     ``scan_in[5]`` ``scan_out[5]`` 791       17,981     15 ``clk_dsp``
+6     ``scan_in[6]`` ``scan_out[6]`` 791       23,389     30 ``clk_dsp``
+7     ``scan_in[7]`` ``scan_out[7]`` 792       19,928     21 ``clk_dsp``
 ===== ============== =============== ====== ========= ====== =====================================
 
 ========== =========== ============= ===============================================================
@@ -335,17 +338,18 @@ power is in the last column.
 ======= ============= ========== ============ ==========
 load    testbench run cells (mW) of full load SRAMs (mW)
 ======= ============= ========== ============ ==========
-full    ``workload``  41.421     100%         6.995
-idle    ``idle``      3.752      9.1%         0.001
-partial ``partial``   17.945     43.3%        3.630
+full    ``workload``  41.441     100%         6.995
+idle    ``idle``      3.821      9.2%         0.001
+partial ``partial``   17.950     43.3%        3.630
 ======= ============= ========== ============ ==========
 
 The specification's limits are 15% for idle and 45% for partial load, and both are met, partial
 load by 1.7 points (release 1.1's own target of 44.0% by 0.7 points). Activity is recorded from the point where each run is steady to its end (76.4
-to 197.9 us for full load). The figures come from ``scripts/power_ratios`` on ``route-6`` with the
-SPEF of the flow's ECO stage, and are the ones in the power view. The sign-off command measures
-power on its own simulation of the whole workload run (30.6 mW at the typical corner on
-``route-6``, 33.7 mW on ``route-5``), which is not comparable with the full-load figure above.
+to 197.9 us for full load). The figures come from ``scripts/power_ratios`` on ``route-7`` with the
+SPEF of the flow's ECO stage, and are the ones in the power view (release 1.1's ``route-6``: 41.421,
+3.752 and 17.945 mW). The sign-off command measures power on its own simulation of the whole
+workload run (30.6 mW at the typical corner on ``route-7``, 30.6 mW on ``route-6``, 33.7 mW on
+``route-5``), which is not comparable with the full-load figure above.
 
 Views
 -----
@@ -407,9 +411,9 @@ OpenSTA, with the budgets, drivers and loads of the table above and the referenc
 clock files, and compares every budgeted port's worst setup and hold slack at both corners with the
 block's own routed timing (routed netlist, SPEF and functional SDC). An output must agree within
 50 ps, and an input within 50 ps plus the OCV share above. A missing view, a file that cannot be
-read or an error of OpenSTA fails the check too. On ``route-6`` the check compared 940 port
-slacks and passed, with a largest difference of 32 ps beyond the OCV share against the
-50 ps tolerance (34 ps on ``route-5``). The 116 slacks of the ports without a timed path (see Port budgets) have no
+read or an error of OpenSTA fails the check too. On ``route-7`` the check compared 940 port
+slacks and passed, with a largest difference of 32 ps beyond the OCV share against the 50 ps
+tolerance (32 ps on ``route-6``, 34 ps on ``route-5``). The slacks of the ports without a timed path (116 on ``route-6``, see Port budgets) have no
 path in the view either, and were counted but not compared.
 
 In trials on ``route-2``, damaged views failed the check: a slow view with the rising
@@ -498,7 +502,9 @@ the held address bit 4. That input stays within ``hclk`` and has more slack than
 the address bits at both corners (17.0 ns of setup at the slow corner and 0.58 ns of hold at the
 fast corner), while their loads on the ``clk_dsp`` side have 1.2 to 3.5 ns. The register's other
 loads, its scan path among them, stay on the bit. The list names cells of one build (the decode
-gate is ``_43012_``), so it must be written again for each release build.
+gate is ``_43012_``), so it must be checked against each build and written again where the names
+differ. It was written for the development build ``d12`` and applied unchanged to ``route-7``,
+whose netlist is the same byte for byte.
 
 The base-layer check
 ~~~~~~~~~~~~~~~~~~~~
@@ -523,10 +529,9 @@ and the diode marker (99/31).
 Rehearsal
 ~~~~~~~~~
 
-Release 1.2 has not been built yet, so the rehearsal so far ran on the final database of a
-development build with spare cells (``spare-1``, whose ECO stage ran the margin rule of
-``eco-try``; see the run table). The stage
-took 25 minutes on 4 threads and gave the same bytes in a second run.
+The rehearsal ran on the final database of ``route-7``, the release build of release 1.2
+(``runs/metal_eco_rehearsal.rst``). The stage took 22 minutes on 4 threads. An earlier run of the
+same list on a development build (``spare-1`` after ``eco-try``) gave the same bytes twice.
 
 ========================= ============ ============
 net                       before (um)  after (um)
@@ -535,28 +540,27 @@ net                       before (um)  after (um)
 ``spare_low_1_1_1``       9.48         6.60
 ``eco1_addr4_inverted``   -            0.96
 ``eco1_addr4_restored``   -            30.72
-``req_addr[4]``           686.04       723.90
+``req_addr[4]``           688.50       726.30
 ========================= ============ ============
 
 The net of ``u_high``'s open output was removed, and no other net moved. Over these nets the wire
-grew by 28.50 um on Metal2, 41.16 um on Metal4 and 2.40 um on Metal5 and fell by 5.64 um on Metal3,
-with two more Via1, three fewer Via2 and four more Via4. All 281,714 instances kept their master,
-place, orientation and status, and the router left no marker and no antenna violation. The worst
-slacks of the block did not change (setup +0.129 ns slow, hold +0.070 ns fast). The decode input
-went from 17.017 to 17.215 ns of setup at the slow corner and from 0.577 to 0.515 ns of hold at the
-fast corner, because the rerouted ``req_addr[4]`` loads its register less (0.144 against 0.202 pF)
-and the bit arrives about 0.2 ns sooner.
+grew by 32.70 um on Metal2, 34.80 um on Metal4 and 2.28 um on Metal5 and fell by 3.42 um on Metal3,
+with two more Via1, one Via2 and one Via3 fewer and four more Via4. All 281,937 instances kept their
+master, place, orientation and status, and the router left no marker and no antenna violation. The
+worst slacks of the block did not change (setup +0.141 ns slow, hold +0.067 ns fast). The decode
+input went from 17.018 to 17.203 ns of setup at the slow corner and from 0.575 to 0.517 ns of hold
+at the fast corner, because the rerouted ``req_addr[4]`` arrives sooner and the two inverters add
+delay.
 
-The base-layer check passed in 220 s: the five base layers and every marker layer are equal, and
-Metal1 to Metal5 and Via1 to Via4 changed. Release 1.1's GDS against the development build's fails
-on all five base layers and on the diode marker, in 25 minutes. The sign-off run of the rehearsal
-(``--only lock,frozen,drc,lvs,timing,rtl,structure,routing,antenna``, 6 threads, 135 minutes)
-ended ``SIGNOFF PARTIAL`` with all 16 checks passed: DRC with no marker (8,089 s, density not
-checked), LVS 11 of 11, timing in both modes at every corner (shift setup +17.55 ns), frozen 7 of
-7 and rtl. The rtl check proved the changed netlist against the RTL at metal revision 1, with 6 of
-19,862 compare points resting on random cycles; against revision 0 the same netlist fails at
-``u_regs.rdata[0]``, the read register that takes the bit. The frozen check's figures count one
-removed cell, ``u_revision.g_bit[0].u_low``, which is still placed but now drives nothing. The
-``record`` check was left out, since ``runs/signoff.csv`` has no row for the ECO configuration and
-``--record`` would rewrite it. Neither the testbench nor gate-level simulation has been run at
-metal revision 1.
+The base-layer check passed in 261 s: the five base layers and every marker layer are equal, and
+Metal1 to Metal5 and Via1 to Via4 changed. Release 1.1's GDS against release 1.2's fails on all
+five base layers and on the diode marker, in 23 minutes. The sign-off run of the
+rehearsal (``--only lock,frozen,drc,lvs,timing,rtl,structure,routing,antenna``, 6 threads, 139
+minutes) ended ``SIGNOFF PARTIAL`` with all 16 checks passed: DRC with no marker (862 rules in
+8,340 s, density not checked), LVS 11 of 11, timing in both modes at every corner (setup
++0.141 ns, hold +0.067 ns, shift setup +17.55 ns), frozen 7 of 7 with no change, and rtl. The rtl
+check proved the changed netlist against the RTL at metal revision 1, with 6 of 19,862 compare
+points resting on random cycles. Against revision 0 the development rehearsal's netlist failed at
+``u_regs.rdata[0]``, the read register that takes the bit. The ``record`` check was left out,
+since ``runs/signoff.csv`` has no row for the ECO configuration and ``--record`` would rewrite it.
+Neither the testbench nor gate-level simulation has been run at metal revision 1.

@@ -472,32 +472,32 @@ between registers on different nets, the least possible with 191 nets in eight c
 Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
 
-The figures in this part come from the release build ``route-6`` (flow scripts of 3f8edae), as
-the flow's clock report of the final database measures them with extracted wires
+The figures in this part come from the release build ``route-7`` of release 1.2 (flow scripts of
+62a215a), as the flow's clock report of the final database measures them with extracted wires
 (``7_clock_tree.txt``); the sign-off figures are in the README.
 
-The distribution holds 7 trunk buffers (five for ``clk_dsp`` with its hub, two for ``hclk``),
-1,384 other tree buffers and the 189 clock gates, and no dummy load. By size there are 48
-``sg13g2_buf_16``, 289 ``sg13g2_buf_8``, 512 ``sg13g2_buf_4`` and 542 ``sg13g2_buf_2``. The
-clock tree stage grew 254 buffers for slew and in late leaf trees and put 15 buffers after the
-gates of early ones, and the sizing after global route grew 385 more, most of them leaf buffers
-from ``sg13g2_buf_2`` to ``sg13g2_buf_4``. No port register needed a buffer for the port window,
-and the ECO stage found nothing to fix.
+The distribution holds 1,401 tree buffers, the trunk included, and the 189 clock gates, and no
+dummy load. By size there are 52 ``sg13g2_buf_16``, 289 ``sg13g2_buf_8``, 524 ``sg13g2_buf_4``
+and 536 ``sg13g2_buf_2``. The clock tree stage grew 211 buffers for slew and 45 in late leaf trees
+and put 19 buffers after the gates of early ones, and the sizing after global route made 386
+larger, most of them leaf buffers. No port register needed a buffer for the port window.
 
 ======= ======== ========= ========= ======== ========= ============== ===============
 clock   corner   mean (ns) skew (ns) pin slew tree slew port window    bar
 ======= ======== ========= ========= ======== ========= ============== ===============
-clk_dsp slow     2.354     0.524     183 ps   244 ps    0.168 ns       0.5 ns
-clk_dsp typical  1.483     0.326     129 ps   167 ps    0.105 ns       150 ps slew
-clk_dsp fast     0.991     0.210     103 ps   124 ps    0.081 ns
-hclk    slow     1.030     0.303     124 ps   124 ps    0.220 ns       0.6 ns
-hclk    typical  0.644     0.190     79 ps    79 ps     0.139 ns
+clk_dsp slow     2.338     0.512     183 ps   193 ps    0.153 ns       0.5 ns
+clk_dsp typical  1.470     0.315     111 ps   125 ps    0.097 ns       150 ps slew
+clk_dsp fast     0.982     0.195     77 ps    106 ps    0.068 ns
+hclk    slow     0.923     0.263     116 ps   116 ps    0.210 ns       0.6 ns
+hclk    typical  0.581     0.167     74 ps    74 ps     0.134 ns
 ======= ======== ========= ========= ======== ========= ============== ===============
 
 The skew is the spread between the earliest and the latest of the 6,282 register clock pins of
-``clk_dsp`` (56 of ``hclk``), each taken midway between its early and late arrival. The six SRAM
-clock pins are left out and compared with their read registers instead: they arrive within
-0.18 ns of them at the slow corner. The tree slew is the slowest pin of the tree, buffers and
+``clk_dsp`` (57 of ``hclk``), each taken midway between its early and late arrival. The six SRAM
+clock pins are left out and compared with the mean of their read registers instead. At the slow
+corner they arrive 0.06 to 0.40 ns before it, the most at ``u_delay_b``'s SRAM. Band A's delay line,
+whose clock arrived 0.15 ns after its read registers in ``route-6``, now arrives 0.15 ns before
+them, since its clock run goes round the macro. The tree slew is the slowest pin of the tree, buffers and
 gates included, which the constraints limit to 300 ps.
 
 Spare cells
@@ -509,18 +509,18 @@ ECO). A fix in this design is most often a changed enable or decode term, a miss
 a control bit, an inverted polarity or a state bit one cycle early or late, so each cluster holds
 what such a fix needs:
 
-================== ===== ================================================================
-cell               count use
-================== ===== ================================================================
-``sg13g2_dfrbpq_1``  2   a delayed or held control bit, or a new state bit, often an I and
-                         Q pair; the plain twin of the functional scan flop
-``sg13g2_nand2_1``   2   qualifying an enable or a decode term
-``sg13g2_nor2_1``    2   the same with active-low terms
-``sg13g2_inv_2``     2   a polarity fix, or a pair that buffers a net over the reach
-``sg13g2_mux2_1``    1   choosing between the old and the new value of a signal
-``sg13g2_xor2_1``    1   a conditional inversion or one bit of a compare
-``sg13g2_a22oi_1``   1   an AND-OR of two terms, as a small decode needs
-================== ===== ================================================================
+=================== ===== ================================================================
+cell                count use
+=================== ===== ================================================================
+``sg13g2_dfrbpq_1``   2   a delayed or held control bit, or a new state bit, often an I and
+                          Q pair; the plain twin of the functional scan flop
+``sg13g2_nand2_1``    2   qualifying an enable or a decode term
+``sg13g2_nor2_1``     2   the same with active-low terms
+``sg13g2_inv_2``      2   a polarity fix, or a pair that buffers a net over the reach
+``sg13g2_mux2_1``     1   choosing between the old and the new value of a signal
+``sg13g2_xor2_1``     1   a conditional inversion or one bit of a compare
+``sg13g2_a22oi_1``    1   an AND-OR of two terms, as a small decode needs
+=================== ===== ================================================================
 
 The spare flops are not scan flops. The scan shift check counts every scan flop into a chain, so
 a scan flop left outside the chains would fail it. A fix that needs a new register therefore
