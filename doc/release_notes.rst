@@ -1,6 +1,116 @@
 Chuxiong-CFR release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 makes the base layers ready for a fix on the metal masks alone, as built by the
+release build ``route-7``. It adds the ``ID`` register at 0x01C, whose metal revision comes from
+a pair of tie cells for each bit (specification, section Identity and metal revision), 72
+clusters of spare cells over the core (section Spare cells), and the metal-only ECO stage with its
+base-layer check and sign-off configuration (integration notes, section Metal-only ECO). The RTL
+freeze was lifted for the ``ID`` register alone (102412e). Its README, these notes, the committed
+views and ``runs/signoff.csv`` all come from that one build. The block is **not signed off**: the
+mutant score stands open as in releases 1.0 and 1.1, and every other sign-off check, every
+project check and every target of release 1.2 passed on its final database. Release
+1.2 replaces release 1.1 as the current release.
+
+============================ ===========================================================
+item                         value
+============================ ===========================================================
+commit                       62a215a (RTL, flow, constraints and checks of the build);
+                             e454ae7 changed documents and the pending list's reason
+                             before the sign-off run; views committed in 8b04315
+RTL                          102412e (7252bba with the ``ID`` register)
+build                        an empty ``build/`` on 2026-12-25 from 21:09 UTC, 8 threads,
+                             one ``make signoff SIGNOFF_ARGS=--record``; its views were
+                             copied into ``views/`` as ``make views`` built them, before
+                             the sign-off run read them
+verdict of ``signoff run``   ``SIGNOFF OPEN chuxiong_cfr (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record``
+                             (``--record``, 3 h 57 min for the whole ``make signoff``)
+verdict with ``--release``   ``SIGNOFF FAIL chuxiong_cfr (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults``
+                             on the same build (18 min), with ``record`` passing 22 of 22
+                             figures against the new ``runs/signoff.csv`` and DRC running
+                             590 rules with no marker
+project checks               the view check, scan shift, four-state, clock-gating share
+                             (95.4%), utilization (59.3%), power ratios, the clock-path
+                             slew in both modes and the spare report passed
+============================ ===========================================================
+
+The flow of ``route-7`` gave the same netlist and DEF, byte for byte, as the development build
+``d12`` (``runs/release12_work.rst``), whose ECO stage ran the older miss rule, because that rule
+and the new one both sized the same cells there.
+
+The GDS and SPEF views carry no date, so a rebuild of this release can be compared with the
+checksums below for every view.
+
+=========================================== ============ ================================================================ =========
+view                                        size (bytes) SHA-256                                                          committed
+=========================================== ============ ================================================================ =========
+``chuxiong_cfr.gds``                            78445360 f3c0411a58f608c99805c988c2f48822ec8a4f05a617e84e862245b78ee6060b no
+``chuxiong_cfr.lef``                               41328 1223aa60162ff139c556bb20d960ae650e01575ae590d2a2fc26a1e6dd56420e yes
+``chuxiong_cfr.v``                               7438261 b4710902f6efcd851a32ab38e18301f59f02665e900b7369f1ef8073088fe1be no
+``chuxiong_cfr_pg.v``                            9308377 fe0004e2808056614a74f34334af8b72598ab013ef7ac8f6c6082abf39dfa660 no
+``chuxiong_cfr_slow_1p08V_125C.lib``              176305 d64e05a4c34f471964211fd1eedc4568286af9f1fb266218355552e727252f98 yes
+``chuxiong_cfr_fast_1p32V_m40C.lib``              176305 d47b5386835f1dfa0f502441a0e0837624c21ab1378f41cf1bd28200e54cc9f7 yes
+``chuxiong_cfr_slow_1p08V_125C_clocks.txt``          323 5e1e03e11d99a9974bbcf06e7094941f841ff432419b1152f69ceefa275de944 yes
+``chuxiong_cfr_fast_1p32V_m40C_clocks.txt``          319 87f43e1c6dcd6807bc99b36ab2c6f03c1aa0545168d50986da0b9f0f4aeb5fbd yes
+``chuxiong_cfr_slow_1p08V_125C.spef``           57117902 b65cabe2a23e09a0a3b83bfb6ea2d52a79419ec0e2e4b1dfb33cd9fb8c2fbf50 no
+``chuxiong_cfr_fast_1p32V_m40C.spef``           57117902 e33d2d8b63d3614839e3e5a44aeef31fcff30e99f80b05382d93318fa50a9896 no
+``chuxiong_cfr_func.sdc``                         110538 7ff10f2d1fb981ea4074bf78e8c61a24793ed6a7e1a8c5cb69bb273fbd488374 yes
+``chuxiong_cfr_shift.sdc``                        299551 23bb64787ad294e66bc765be9f62a35e76f0ed3f0a47ae9b0b15552b047f3dc3 yes
+``chuxiong_cfr_power.txt``                           579 5da1a01fdca47831836b7c805258b3be43012d4696955d481840b3988c829847 yes
+=========================================== ============ ================================================================ =========
+
+=============================================== ============ ============ ============
+figure                                          release 1.1  release 1.2  target 1.2
+=============================================== ============ ============ ============
+``clk_dsp`` mean insertion, slow                2.354 ns     2.338 ns     3.0 ns
+``clk_dsp`` spread over register clock pins     0.524 ns     0.512 ns     0.6 ns
+slowest clock tree pin, slow                    244 ps       193 ps       300 ps
+clock-pin slew, typical (sign-off)              129 ps       111 ps       150 ps
+full-load power, typical, cells                 41.421 mW    41.441 mW    42.0 mW
+partial load / full load                        43.3%        43.3%        44.0%
+idle / full load                                9.1%         9.2%         15%
+scan-input delay gates and hold buffers         373          354          889
+spare cells, share of counted cells             none         792, 1.46%   1%
+farthest row point from a spare cluster         -            111.5 um     150 um
+spare cells moved after placement               -            0 of 1,096   0
+setup, slow corner (sign-off)                   +0.098 ns    +0.141 ns    0
+hold, worst corner (fast, sign-off)             +0.054 ns    +0.067 ns    0
+port window, ``clk_dsp``, slow (sign-off)       0.168 ns     0.153 ns     0.5 ns
+DRC markers (main and extra rules)              0            0            0
+LVS                                             clean        clean        clean
+IR drop, static, worst rail                     0.054%       0.040%       2.5%
+``ID`` value, bench and gate level              -            0xCFB20100   0xCFB20100
+=============================================== ============ ============ ============
+
+The clock figures are the flow's clock report of the final database with extracted wires, the
+power figures ``scripts/power_ratios`` with the ECO stage's parasitics, the spare figures
+``scripts/report_spares``, and the rest sign-off's. ``runs/route7_signoff.txt`` holds an excerpt
+of the build's log with the verdict lines, ``runs/route7_release.txt`` the check lines of the
+``--release`` run, and ``runs/spares_route7.txt`` the spare report.
+
+Metal-only ECO rehearsal
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rehearsal ran ``make metal-eco`` with ``eco/metal_rev1.eco`` on ``route-7``'s final database
+(``runs/metal_eco_rehearsal.rst``). It set the metal revision to 1 and put two spare inverters in
+series ahead of one input of the ``hclk``-side ``ID`` decode: 13 changes, five nets routed again
+and one removed, 281,937 instances unchanged, no router marker and no antenna violation, and the
+block's worst slacks unchanged. The base-layer check passed (five base layers equal, Metal1 to
+Metal5 and Via1 to Via4 changed), and release 1.1's GDS against release 1.2's fails on all five
+base layers. Its own sign-off run passed all 16 checks it ran (DRC with no marker in 8,340 s, LVS, timing in both modes at every corner, frozen, and rtl against the RTL at metal revision 1). It is recorded, not released.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+Density was not checked, and the SRAM macros are black boxes for DRC and LVS. The ``--release``
+run skips the kit's extra DRC rules at this size; the ``--record`` run ran them. No simulation ran
+at metal revision 1. The spare flops are outside the scan chains, as the specification requires,
+so the scan flush does not reach them.
+
+
 Release 1.1
 -----------
 

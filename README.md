@@ -6,11 +6,14 @@ takes band A (72 MS/s) and band B (48 MS/s) as 16-bit I/Q from the transmit-path
 from a 300-cycle delayed copy of each band. It is hardened flat on IHP SG13G2 with six SRAM macros
 (two delay lines and two copies of each band's pulse table) and is configured over AHB-Lite.
 
-![Routed layout of the release build route-6: the two delay lines below the north band, the four pulse tables along the south edge](runs/layout_route6.png)
+![Routed layout of the release build route-7: the two delay lines below the north band, the four pulse tables along the south edge](runs/layout_route7.png)
 
-![Clock distribution of route-6 over the floorplan: the trunk orange, tree buffers blue, clock gates red, a line from each to the driver of its clock](runs/clock_tree_route6.png)
+![Clock distribution of route-7 over the floorplan: the trunk orange, tree buffers blue, clock gates red, a line from each to the driver of its clock](runs/clock_tree_route7.png)
 
-![Placement of route-6 by unit, with the SRAM macros and the pin groups labeled: the samples enter and leave on the north edge, the front end fills the west and middle, each band's pulse bank sits above its tables on the south edge](runs/placement_route6.png)
+![Placement of route-7 by unit, with the SRAM macros, the spare clusters and the pin groups labeled: the samples enter and leave on the north edge, the front end fills the west and middle, each band's pulse bank sits above its tables on the south edge, and the 72 spare clusters form a grid over the core](runs/placement_route7.png)
+
+Release 1.1's pictures are `runs/layout_route6.png`, `runs/clock_tree_route6.png` and
+`runs/placement_route6.png`.
 
 ## RTL freeze
 
@@ -27,65 +30,72 @@ The outline is unchanged.
 
 ## Targets and results
 
-Figures come from release 1.1, the release build `route-6`: RTL 7252bba and the flow scripts,
-constraints and checks of commit 3f8edae, built by one `make signoff SIGNOFF_ARGS=--record` into
-an empty `build/` on this machine (2026-12-25, 8 threads), whose views were copied into `views/`
-as `make views` built them and committed in 945a1f7 before its sign-off run read them, and then
-`signoff run signoff/chuxiong_cfr.toml --release` on the same build. The commits from 945a1f7 to
-1309f1a change only documents, records and `runs/signoff.csv`; the commits after them are the
-work toward release 1.2, which is not released yet (section *Release 1.2 in progress*). Release 1.0 (`route-5`) is recorded in
-commit 30c8787 (`30c878714c41d69edf8d412b27b86df3c964b5f0`); to rebuild it, run
-`git checkout 30c8787` in a clean clone and then `make signoff SIGNOFF_ARGS=--release`, as
-`rebuild-5` did (recorded in c6a48f2, see *Status*).
+Figures come from release 1.2, the release build `route-7`: the RTL, flow scripts, constraints
+and checks of commit 62a215a, built by one `make signoff SIGNOFF_ARGS=--record` into an empty
+`build/` on this machine (2026-12-25 from 21:09 UTC, 8 threads), whose views were copied into
+`views/` as `make views` built them and committed in 8b04315 before its sign-off run read them,
+and then `signoff run signoff/chuxiong_cfr.toml --release` on the same build. Between 62a215a
+and the sign-off run, e454ae7 changed only documents and the pending list's reason, which the
+sign-off run read. The commits after it change only the committed views, the unit picture's
+scripts (c6111ef, which the build does not run), pictures, documents, records and
+`runs/signoff.csv`. Release 1.1 (`route-6`, commit 3f8edae) and release 1.0 (`route-5`, commit
+30c8787) are recorded in *Chuxiong-CFR release notes*; to rebuild one, check out its commit in a
+clean clone and run `make signoff SIGNOFF_ARGS=--release`.
 
 | target | specification | measured | run | status |
 | --- | --- | --- | --- | --- |
-| clk_dsp setup, slow corner, 5% OCV, 3% uncertainty | 6.944 ns, slack >= 0 | +0.098 ns | route-6, sign-off | met |
-| hold, slow, typical and fast corners | slack >= 0 | +0.054 ns, worst of the three corners (fast) | route-6, sign-off | met |
-| hclk 50 MHz and shift mode 25 MHz, setup | slack >= 0 | met (shift +17.9 ns) | route-6, sign-off | met |
-| port registers within the window of the mean clock arrival | 0.5 ns (clk_dsp), 0.6 ns (hclk) | 0.168 ns at the slow corner, 0 of 147 over; hclk 0.220 ns | route-6, sign-off | met |
-| clock-pin slew, typical corner | 150 ps | 128.5 ps | route-6, sign-off | met |
-| SRAM read-pin load | 64 fF | 14.0 fF at most | route-6, sign-off | met |
-| clock fanout | 8 | no net over | route-6, sign-off | met |
+| clk_dsp setup, slow corner, 5% OCV, 3% uncertainty | 6.944 ns, slack >= 0 | +0.141 ns | route-7, sign-off | met |
+| hold, slow, typical and fast corners | slack >= 0 | +0.067 ns, worst of the three corners (fast) | route-7, sign-off | met |
+| hclk 50 MHz and shift mode 25 MHz, setup | slack >= 0 | met (shift +17.55 ns) | route-7, sign-off | met |
+| port registers within the window of the mean clock arrival | 0.5 ns (clk_dsp), 0.6 ns (hclk) | 0.153 ns at the slow corner, 0 of 147 over; hclk 0.210 ns | route-7, sign-off | met |
+| clock-pin slew, typical corner | 150 ps | 111.4 ps | route-7, sign-off | met |
+| SRAM read-pin load | 64 fF | 11.5 fF at most | route-7, sign-off | met |
+| clock fanout | 8 | no net over (antenna diodes count as capacitance, not as fanout) | route-7, sign-off | met |
 | band A / band B throughput | 72 / 48 MS/s | 72.0 / 48.0 MS/s | bench workload | met |
 | latency, both bands | 300 cycles, equal | 300 / 300 | bench workload | met |
-| starting utilization | 53% | 52.9% at the floorplan, 57% placed, 58.5% final | place-6, route-6 | met |
-| idle power / full load | 15% | 9.1% (3.752 of 41.421 mW) | route-6 | met |
-| partial-load power / full load | 45% | 43.3% (17.945 of 41.421 mW) | route-6 | met |
-| flops behind clock gates | 90% | 97.6% (6,186 of 6,337) | route-6 netlist | met |
-| cells | about 32,000 (limit 64,000) | 50,132 synthesized | route-6, sign-off | within the limit |
-| scan | 8 equal chains | 8 chains of 791 or 792 flops, 6,329 scan flops, all shift | route-6 netlist | met |
-| mutants | 85% caught | 83.3% (25 of 30) on the default draw | route-6, sign-off | open |
-| LVS | clean | clean | route-6, sign-off | met |
-| DRC (IHP deck, main and extra rules) | no marker | 0 markers: 862 rules, main and extra, in 130 minutes in the `--record` run; the `--release` run skips the extra rules at this size (590 rules); density not checked | route-6, sign-off | met |
-| static IR drop | 2.5% | 0.054% (VDD), 0.039% (VSS) | route-6, sign-off | met |
-| hand-off views against the block's own timing | 0.05 ns | 0.032 ns largest difference on 940 port slacks | route-6, `scripts/check_views` | met |
+| `ID` reads 0xCFB20100, a write gets ERROR | register map | read after `STATUS` in five runs, written twice in bus, in the bench and at gate level on both netlists | route-7, sign-off | met |
+| starting utilization | 53% | 52.9% at the floorplan, 58% placed, 59.3% final | place-7, route-7 | met |
+| idle power / full load | 15% | 9.2% (3.821 of 41.441 mW) | route-7 | met |
+| partial-load power / full load | 45% | 43.3% (17.950 of 41.441 mW) | route-7 | met |
+| flops behind clock gates | 90% | 95.4% (6,187 of 6,482; the 144 spare flops count as ungated) | route-7 netlist | met |
+| cells | about 32,000 (limit 64,000) | 50,162 synthesized | route-7, sign-off | within the limit |
+| scan | 8 equal chains | 8 chains of 791 or 792 flops, 6,330 scan flops, all shift | route-7 netlist | met |
+| mutants | 85% caught | 83.3% (25 of 30) on the default draw | route-7, sign-off | open |
+| LVS | clean | clean | route-7, sign-off | met |
+| DRC (IHP deck, main and extra rules) | no marker | 0 markers: 862 rules, main and extra, in 136 minutes in the `--record` run; the `--release` run skips the extra rules at this size (590 rules); density not checked | route-7, sign-off | met |
+| static IR drop | 2.5% | 0.040% (VDD), 0.037% (VSS) | route-7, sign-off | met |
+| hand-off views against the block's own timing | 0.05 ns | 0.032 ns largest difference on 940 port slacks | route-7, `scripts/check_views` | met |
 
 Power is standard-cell power at the typical corner with the ECO stage's extracted parasitics,
 without the SRAM macros (`scripts/power_ratios`).
 
-Release 1.1 also has targets of its own for the clock distribution, measured by the flow's clock
-report on the final database with extracted wires (`7_clock_tree.txt`) and by
-`scripts/power_ratios`:
+Releases 1.1 and 1.2 also have targets of their own for the clock distribution, measured by the
+flow's clock report on the final database with extracted wires (`7_clock_tree.txt`) and by
+`scripts/power_ratios`, and release 1.2 for the spare cells, measured by `scripts/report_spares`
+on the final database:
 
-| figure | release 1.0 (route-5) | release 1.1 target | release 1.1 (route-6) | status |
-| --- | --- | --- | --- | --- |
-| `clk_dsp` mean insertion delay, slow | 4.299 ns | at most 3.0 ns | 2.354 ns | met |
-| `clk_dsp` spread over register clock pins, slow | 1.630 ns | at most 0.6 ns | 0.524 ns | met |
-| slew at every pin of the clock trees, slow | 588 ps | at most 300 ps | 244 ps (`make clock-slew`: PASS in both modes, 0 of 9,506 pins over) | met |
-| clock-pin slew, typical (sign-off) | 112 ps | at most 150 ps | 128.5 ps | met |
-| full-load power, typical, cells | 45.672 mW | at most 42.0 mW | 41.421 mW | met |
-| partial load / full load | 44.7% | at most 44.0% | 43.3% | met |
-| idle / full load | 11.2% | at most 15% | 9.1% | met |
-| scan-input delay gates, hold buffers | 1,027, 752 | together at most 889 | 17, 356 (373) | met |
+| figure | release 1.0 (route-5) | release 1.1 (route-6) | target | release 1.2 (route-7) | status |
+| --- | --- | --- | --- | --- | --- |
+| `clk_dsp` mean insertion delay, slow | 4.299 ns | 2.354 ns | at most 3.0 ns | 2.338 ns | met |
+| `clk_dsp` spread over register clock pins, slow | 1.630 ns | 0.524 ns | at most 0.6 ns | 0.512 ns | met |
+| slew at every pin of the clock trees, slow | 588 ps | 244 ps | at most 300 ps | 192.9 ps (`make clock-slew`: PASS in both modes, 0 of 9,527 pins over) | met |
+| clock-pin slew, typical (sign-off) | 112 ps | 128.5 ps | at most 150 ps | 111.4 ps | met |
+| full-load power, typical, cells | 45.672 mW | 41.421 mW | at most 42.0 mW | 41.441 mW | met |
+| partial load / full load | 44.7% | 43.3% | at most 44.0% | 43.3% | met |
+| idle / full load | 11.2% | 9.1% | at most 15% | 9.2% | met |
+| scan-input delay gates, hold buffers | 1,027, 752 | 17, 356 (373) | together at most 889 | 20, 334 (354) | met |
+| spare cells, share of counted cells | none | none | at least 1% | 792 (1.46% of 54,280) | met |
+| farthest row point from a spare cluster | - | - | at most 150 um | 111.5 um | met |
+| spare cells moved or changed after placement | - | - | none | none of 1,096 spare, spare tie and metal revision cells | met |
 
 The spread is the latest minus the earliest clock arrival over the 6,282 register clock pins of
 `clk_dsp`, each taken midway between its early and late arrival (5% OCV), as
 `scripts/report_clock_tree.tcl` measures it on the final database with its own extraction and the
 chip's clock buffer at the port. The six SRAM clock pins are left out and compared with their read
-registers instead. Counted with them the spread is 0.574 ns, because the clock pin of
-`u_bank_a.u_table1` arrives 0.05 ns before the earliest register; the integration notes give that
-wider figure from the views.
+registers instead. Counted with them the spread is 0.518 ns (0.574 ns in release 1.1), because the clock pin of
+`u_bank_a.u_table0` arrives 6 ps before the earliest register, and the integration notes give that
+wider figure from the views. The spare share counts the standard cells of the final layout without fill, tie and clock tree
+cells and the spares themselves (54,280), as `scripts/report_spares` reads them.
 
 The clock distribution is the specification's section Clock distribution: a trunk of
 `sg13g2_buf_16` from each clock pin to a hub between the band root gates, every clock gate at the
@@ -95,40 +105,43 @@ trees. `runs/clock_distribution.rst` records the trials and the build.
 
 ## Status
 
-The block is **not signed off**, and the only item open is the mutant score, as in release 1.0.
-The sign-off run of `route-6` (`--record`) ended `SIGNOFF OPEN chuxiong_cfr (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record`, and the run with
+The block is **not signed off**, and the only item open is the mutant score, as in releases 1.0
+and 1.1. The sign-off run of `route-7` (`--record`) ended `SIGNOFF OPEN chuxiong_cfr (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record`, and the run with
 `--release` on the same build ended `SIGNOFF FAIL chuxiong_cfr (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults`. Mutants catch 25 of 30 on the default
 draw against 85% (pending). The survivor in a root gate's hold counter reopens an idle band's root
 clock for 511 of every 512 cycles, so only power changes, and sign-off's bench rules keep the bench
 at the ports. Two are invariants of the allocator, one is a CORDIC adder bit beyond the range of its
 inputs, and one an interpolator tap select that band B's slot spacing of at most three cycles never
 reaches. A second reading of all seven survivors of both draws for release 1.2 found no stimulus
-within the specification that reaches a port (testbench runs document, Mutants that survive). The control
-draw catches 18 of 20 (bar 14); its two survivors are the root gate's hold counter again and a
-queue entry's compare for a generator it never holds. The draws of seeds 1, 2 and 3 catch 29, 26
-and 26.
+within the specification that reaches a port (testbench runs document, Mutants that survive). The
+control draw catches 18 of 20 (bar 14); its two survivors are the root gate's hold counter again
+and a queue entry's compare for a generator it never holds. The draws of seeds 1, 2 and 3 catch
+29, 26 and 26.
 
-The project's own checks ran after sign-off in the same `make signoff` and all passed: the scan
-shift simulation of the final netlist (6,329 scan flops in eight chains, all shift exactly), the
-four-state run, the clock-gating share (97.6%), utilization (58.5%, at most 70%), the power ratios,
-the view check and the clock-path slew of every tree pin in both modes at every corner (9,506 pins
-each, worst 243.8 ps at the slow corner against 300 ps). A first `--release` run, started before
-the `--record` run had written `runs/signoff.csv`, failed `record` on three figures against release
-1.0's file; the release notes, section Release 1.1, give them. Sign-off's `record` check wrote the run's
-figures into `runs/signoff.csv` (`--record`), so it compared nothing in that run; the `--release`
-run compared them. The `make signoff` took 3 h 46 min on 8 threads, 2 h 10 min of it the DRC with
-the kit's extra rules; `runs/route6_signoff.txt` is an excerpt of its log.
+The project's own checks ran in the same `make signoff` and all passed: the view check before the
+sign-off run (940 port slacks, largest difference 0.032 ns), and after it the scan shift
+simulation of the final netlist (6,330 scan flops in eight chains, all shift exactly), the
+four-state run, the clock-gating share (95.4%), utilization (59.3%, at most 70%), the power ratios,
+the clock-path slew of every tree pin in both modes at every corner (9,527 pins each, worst
+192.9 ps at the slow corner against 300 ps) and the spare report. Sign-off's `record` check wrote
+the run's figures into `runs/signoff.csv` (`--record`), so it compared nothing in that run; the
+`--release` run compared them. The `make signoff` took 3 h 57 min on 8 threads, 2 h 16 min of it
+the DRC with the kit's extra rules; `runs/route7_signoff.txt` is an excerpt of its log, and
+`runs/route7_release.txt` holds the check lines of the `--release` run (18 min, `record` 22 of 22,
+DRC 590 rules with no marker).
 
 Timing is flat (one level), so the sign-off timing is the flat timing. The SRAM figures rest on
-the kit's Liberty views at three corners; the SRAMs are black boxes for DRC and LVS. Release
-1.0's own record stays in the release notes; `rebuild-5` built it again from an empty `build/` at
-30c8787 and gave byte-equal text views and netlists, and its `--release` run ended on the mutant
-score alone (excerpt in `runs/rebuild5_release.txt`).
+the kit's Liberty views at three corners; the SRAMs are black boxes for DRC and LVS. The flow's own
+final report lists three nets over the fanout limit of 8 (`place8912`, `clkleaf_1605` and
+`fanout17478`), because it counts the antenna diodes on them as loads. Each drives eight cells
+besides its diodes, and sign-off, which counts the diodes as capacitance and not as fanout, passes
+them. Releases 1.0 and 1.1 keep their own records in the release notes; `rebuild-5` and
+`rebuild-1.1` built them again from empty folders at their commits and gave byte-equal views
+(`runs/rebuild5_release.txt`, `runs/rebuild11_views.txt`).
 
-## Release 1.2 in progress
+## Release 1.2
 
-Release 1.2 makes the base layers ready for a metal-only fix and is not built yet, so the tables
-above still give release 1.1. On main it adds:
+Release 1.2 makes the base layers ready for a fix on the metal masks alone. It adds:
 
 - `ID` at offset 0x01C (read-only, 0xCFB20100: block code, base-layer revision 1, metal revision
   0), whose eight metal revision bits each come from one of a pair of tie cells placed side by
@@ -142,21 +155,14 @@ above still give release 1.1. On main it adds:
   setup paths under its 0.1 ns margin (0fcc70d), and parasitic checks that leave out the open
   spare outputs (1eda4e9, fac19fd).
 
-The development build `d12` (one `make signoff` at 8 threads in a copy of the tree at 471c3a4 with
-the ECO stage before 0fcc70d; `runs/release12_work.rst`) met every release 1.1 target on its final
-database: setup +0.141 ns and hold +0.067 ns in the flow's ECO stage, `clk_dsp` mean insertion
-2.338 ns and spread 0.512 ns, slowest tree pin 192.9 ps, clock-pin slew 111.4 ps, full load
-41.441 mW, partial 43.3%, idle 9.2%, 20 scan-input delay gates and 334 hold buffers, utilization
-59.3%, and 792 spare cells (1.46% of 54,280 counted cells) within 111.5 um of every row point. Its
-sign-off run passed every check that had ended when this was written (gate-level simulation with
-the `ID` reads, equivalence, rtl, LVS, timing, IR and the rest), with DRC still running and the
-`rebuilt` check failing as expected against release 1.1's committed views; its project checks
-passed. A first view build of `d12` stopped on the open spare outputs, which fac19fd fixed; its
-views built again with that fix passed the view check (940 port slacks, largest difference
-0.032 ns). The
-metal-only ECO was rehearsed on a development database, all 16 checks of its sign-off run passing,
-DRC included (integration notes, section Metal-only
-ECO), and release 1.1 was built once more with byte-equal views (`runs/rebuild11_views.txt`).
+The metal-only ECO was rehearsed on `route-7`'s final database (`metal-eco-7`,
+`runs/metal_eco_rehearsal.rst`): the metal revision set to 1 and two spare inverters put in series
+ahead of an `ID` decode input, 13 changes, five nets routed again, 281,937 instances unchanged, no
+router marker, worst slacks unchanged, and the base-layer check passed with the five base layers
+equal. Its own sign-off run passed all 16 checks it ran (DRC with no marker in 8,340 s, LVS,
+timing in both modes at every corner, frozen, and rtl against the RTL at metal revision 1). The
+rehearsal is recorded, not released. The development build `d12` (`runs/release12_work.rst`) ran
+the same RTL and flow first, and `route-7` repeated it byte for byte.
 
 ## Hand-off views
 
@@ -204,7 +210,7 @@ description, the testbench, coverage and mutants; its verdict is OPEN while the 
 in the pending list. CI runs `make ci-flow` before it (synthesis,
 floorplan, power grid and placement, the floorplan and scan rule check, and `signoff --early` on
 the placed database), so that its output ends on the test command's verdict. A clean-clone run of
-`.ci/run` at commit 5817978 with an empty HOME, on 2026-12-25, took 12 min 53 s, exited 0 and
+`.ci/run` at commit c6111ef with an empty HOME, on 2026-12-26, took 11 min 12 s, exited 0 and
 ended on `35 passed, 1 failed` (the pending mutant item). Release 1.1's run at b62e304 counted
 36, because the lock check then had three items (files, pending list and limits) and now has two
 (files and limits). `make all` continues through clock tree, routing and GDS, and `make signoff`
