@@ -110,6 +110,26 @@ run skips the kit's extra DRC rules at this size; the ``--record`` run ran them.
 at metal revision 1. The spare flops are outside the scan chains, as the specification requires,
 so the scan flush does not reach them.
 
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The power-ratio check and the Liberty view step count the eight open outputs of the metal
+  revision's tie-high cells as drivers without parasitics (23 of 62,532 drivers in all, under the
+  1% bar), because their escaped names are not matched. Both still fail on a SPEF that belongs to
+  another database.
+- ``scripts/report_spares`` holds the final layout to the placed one, so a layout whose ECO has
+  used spare cells needs its own reference. It was not run on the rehearsal's database.
+- The change list names cells of one build (``_43012_``, ``spare_1_1_inv_*``). It applied to
+  ``route-7`` because that build repeated ``d12`` exactly, and must be checked again for any
+  other build.
+- The flow's final report lists three nets over the fanout limit of 8, because it counts the
+  antenna diodes on them as loads. Sign-off counts them as capacitance and passes them.
+- The worst setup path's launch flop is left at its smallest size by repair after global route,
+  whose estimate of that net is optimistic. The ECO stage's 0.1 ns margin rule sizes such paths,
+  and on ``route-7`` it took setup from +0.054 ns after detailed routing to +0.141 ns.
+- The mutant survivors were argued by reading the RTL and by Python models of parts of it. None
+  was proved formally.
+
 
 Release 1.1
 -----------
