@@ -116,7 +116,8 @@ Bus handshake
 The ``hclk`` side (``cfr_ahb``) and the ``clk_dsp`` side (``cfr_regs``) exchange a request ``req``
 and an acknowledge ``ack``, each a flip-flop of its own domain that the other side reads through a
 two-flop synchronizer (``req_s`` and ``ack_s``). The ``clk_dsp`` side also publishes ``dsp_up``, which
-is cleared by its reset and set at the first edge after the reset ends. The bus side reads it as
+is cleared by its reset and set at the third rising edge of ``clk_dsp`` after ``rst_dsp_n`` rises,
+the first edge after the domain leaves reset. The bus side reads it as
 ``dsp_up_s``. The synchronizers of the bus side have no reset.
 
 The address, write flag and write data on the ``hclk`` side, and the read data and response on the
@@ -183,9 +184,9 @@ a write and a read on one delay-line port   the read goes first and the write wa
                                             clears ``ack`` before that stage catches it, the
                                             transfer gets ERROR by the row above
 an address phase while ``dsp_up_s`` is low  ERROR
-first address phase after ``rst_dsp_n``     ERROR until ``dsp_up_s`` rises, about two ``clk_dsp``
-ends                                        and two ``hclk`` edges after the release; then taken,
-                                            and the completion side waits to see ``req`` low once
+first address phase after ``rst_dsp_n``     ERROR until ``dsp_up_s`` rises, two ``hclk`` edges
+ends                                        after ``dsp_up``; then taken, and the completion side
+                                            waits to see ``req`` low once
 ``hresetn`` during a transfer               the bus side returns to IDLE with ``req`` low. A write
                                             whose request the completion side has already seen is
                                             carried out once, with its own held fields

@@ -176,8 +176,9 @@ Acceptance
 ~~~~~~~~~~
 
 A band takes part in a peak when its cancellation is enabled in cycle *t* + 27 and its sample at the
-tick (band A's sample, or band B's interpolated sample) is not zero in I or Q. Each band then decides
-on its own whether to *accept* the peak. The window of a peak at tick *t* runs from *t* - *L* to
+tick (band A's sample, or band B's interpolated sample) has I or Q non-zero. *N* and *M* are read
+in cycle *t* + 27, together with the enable, for the peak's window, its acceptance, its taps and
+its busy time. Each band then decides on its own whether to *accept* the peak. The window of a peak at tick *t* runs from *t* - *L* to
 *t* + *L*, with the half-width *L* = *N* - 1 in band A and (*M* - 1)/2 in band B. The peak is
 accepted when fewer than ``NUM_GEN`` earlier peaks have been accepted in the band since reset, or
 when the window of the ``NUM_GEN``-th most recent accepted peak of the band ends before this peak's
@@ -234,18 +235,19 @@ The budget from port to subtract is 46 cycles, because 254 of the 300 cycles go 
 longest band A pulse (127 ticks). The stages below are the ones that the registers see. The rest of
 the schedule belongs to the RTL and is described there.
 
-=================================================== ===================
-event for the tick in cycle *t*                     cycle
-=================================================== ===================
-port register                                       *t* + 1
-band B look-ahead to slot *j* + 2 complete          *t* + 7
-interpolated band B sample                          *t* + 9
-envelopes of both bands                             *t* + 15
-*S* and *T* registered together                     *t* + 15 (*T* read)
-peak decided (next tick is at *t* + 1 or *t* + 2)   *t* + 19
-*k* ready                                           *t* + 25
-scales ready, cancellation enables read, allocation *t* + 27
-=================================================== ===================
+============================================================ ===================
+event for the tick in cycle *t*                              cycle
+============================================================ ===================
+port register                                                *t* + 1
+band B look-ahead to slot *j* + 2 complete                   *t* + 7
+interpolated band B sample                                   *t* + 9
+envelopes of both bands                                      *t* + 15
+*S* and *T* registered together                              *t* + 15 (*T* read)
+peak decided (next tick is at *t* + 1 or *t* + 2)            *t* + 19
+*k* ready                                                    *t* + 25
+scales ready, cancellation enables, *N* and *M* read         *t* + 27
+allocation                                                   *t* + 27
+============================================================ ===================
 
 Each 16-bit multiply has two pipeline stages, because a single multiply takes most of the 6.944 ns
 period at the slow corner. For the longest band A pulse the first window sample leaves in cycle
