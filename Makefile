@@ -91,10 +91,12 @@ early: build/flow/4_place.odb
 vectors:
 	python3 model/gen_vectors.py --out build/vectors
 
-# The test command: RTL against the model, then the mutants and coverage of the bench
+# The test command: RTL against the model, then the mutants and coverage of the bench, and the
+# project's own bench of table writes cut by rst_dsp_n
 test: vectors
 	status=0; \
 	signoff run signoff/chuxiong_cfr.toml --only lock,design,bench,coverage,mutants --out build/signoff/test || status=$$?; \
+	$(MAKE) reset-race || status=1; \
 	scripts/test_summary build/signoff/test/report.json || status=1; \
 	exit $$status
 
@@ -108,10 +110,13 @@ scan-sim:
 	    --report $(FLOW_DIR)/reports/scan_chains.rpt --work $(FLOW_DIR)/scan_sim
 
 # Project checks
-.PHONY: four-state gating-share utilization power-ratios
+.PHONY: four-state reset-race gating-share utilization power-ratios
 
 four-state:
 	scripts/four_state_sim
+
+reset-race:
+	scripts/reset_race_sim
 
 # The synthesized netlist, or the final one with GATING_NETLIST=$(FLOW_DIR)/7_final.v
 GATING_NETLIST ?= $(FLOW_DIR)/1_synth.v
@@ -214,12 +219,14 @@ check-views: views
 update-views: views
 	cd $(VIEWS_DIR) && cp $(COMMITTED_VIEWS) $(CURDIR)/views/
 
-# Metal-only ECO of the final layout from a change list of connections, written to $(ECO_DIR)
-ECO_CHANGES ?= eco/metal_rev1.eco
+# Metal-only ECO of the final layout from a change list of connections, written to $(ECO_DIR).
+# A change list names the cells of the one build that it was written for, so there is no default:
+# give ECO_CHANGES on the command line.
 ECO_DIR := $(FLOW_DIR)/eco
 .PHONY: metal-eco base-layer-check
 metal-eco: $(ECO_DIR)/7_eco.gds
 $(ECO_DIR)/7_eco.gds: $(FLOW_DIR)/7_final.gds $(ECO_CHANGES) flow/metal_eco.tcl flow/stream.py $(SETUP) constraints/func.sdc
+	@test -n "$(ECO_CHANGES)" || { echo "metal-eco: give ECO_CHANGES, the change list for this build" >&2; exit 1; }
 	mkdir -p $(ECO_DIR)
 	ECO_CHANGES=$(ECO_CHANGES) ECO_DIR=$(ECO_DIR) $(OPENROAD) flow/metal_eco.tcl 2>&1 | tee $(ECO_DIR)/metal_eco.log \
 	    || { rm -f $@; exit 1; }
@@ -240,6 +247,7 @@ signoff: vectors finish
 	signoff run signoff/chuxiong_cfr.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) four-state || status=1; \
+	$(MAKE) reset-race || status=1; \
 	$(MAKE) gating-share GATING_NETLIST=$(FLOW_DIR)/7_final.v || status=1; \
 	$(MAKE) utilization || status=1; \
 	$(MAKE) power-ratios || status=1; \

@@ -81,8 +81,8 @@ reads 1.
 
 The reset value of ``THRESH`` is above any envelope sum, so no peak is found until software lowers it.
 
-``ID`` tells one mask set of the block from another. Release 1.2 reads 0xCFB20100: base-layer
-revision 1 and metal revision 0. A fix made in the metal layers alone raises the metal revision
+``ID`` tells one mask set of the block from another. Release 1.3 reads 0xCFB20200: base-layer
+revision 2 and metal revision 0. A fix made in the metal layers alone raises the metal revision
 and leaves the base-layer revision as it is, while a new base-layer set raises the base-layer
 revision and starts the metal revision at 0 again. ``ID`` has no reset and reads the same value
 in every cycle (*Chuxiong-CFR specification*, section Identity and metal revision).
@@ -177,8 +177,9 @@ more than ``NUM_GEN`` overlapping peaks     the later ones are dropped in that b
 a write and a read on one delay-line port   the read goes first and the write waits one cycle;
                                             the cadence rule leaves a free cycle before the next
 ``rst_dsp_n`` before ``ack_s`` is seen      ERROR once ``dsp_up_s`` is low; a write already carried
-                                            out at the end of *c1* may have changed a table, since
-                                            the SRAM is not reset, but every register is reset
+                                            out at the end of *c1* may have changed its word of a
+                                            table, since the SRAM is not reset, but every register
+                                            is reset. No other table word changes, in either copy
 ``rst_dsp_n`` after the first stage of      the transfer completes with its held response and
 ``ack_s`` has caught ``ack`` high           data, even if ``dsp_up_s`` is low by then. If the reset
                                             clears ``ack`` before that stage catches it, the

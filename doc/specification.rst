@@ -298,7 +298,7 @@ Identity and metal revision
 ---------------------------
 
 ``ID`` (offset 0x01C) reads 0xCFB2 in bits 31:16, the base-layer revision in bits 15:8 and the
-metal revision in bits 7:0. Release 1.2 is base-layer revision 1, metal revision 0. The block
+metal revision in bits 7:0. Release 1.3 is base-layer revision 2, metal revision 0. The block
 code and the base-layer revision are constants of the RTL. A write gets ERROR as a write of
 ``STATUS`` does. Bits 17:0 come through the ``clk_dsp`` read mux like any other register, and
 bits 31:18 are added on the ``hclk`` side from the held address, since only this register is
@@ -324,7 +324,12 @@ Both resets are active low and asserted asynchronously.
 ``rst_dsp_n`` is released through a two-flop reset synchronizer, so the ``clk_dsp`` domain leaves
 reset at the second rising edge of ``clk_dsp`` after the port rises. It clears the sample path, the
 registers and the generators, drops both output valids at once, and returns the configuration to its
-reset values. The pulse tables and delay lines are SRAM and keep their contents. The ``hclk`` side
+reset values. The pulse tables and delay lines are SRAM and are not reset. An assertion during a
+table write changes no word but the one that the write addresses: a table macro's address follows
+the generators' read flag, so it stays on the bus word while the write enable falls, and the table
+strobes and the load of the transfer record are ANDs of flops that the reset clears, so the reset
+can only lower them. Every other table word keeps its value. A delay line reads no word that was
+written before the reset. The ``hclk`` side
 sees this reset through a synchronizer and answers with ERROR (see the interface description). The
 minimum length of ``rst_dsp_n`` is 16 ``clk_dsp`` cycles, which covers the two synchronizer stages on
 each side of the bus handshake with margin.

@@ -572,8 +572,8 @@ REGISTER_NAMES = {
 
 READ_ONLY_REGISTERS = (0x004, 0x01C)
 
-# Block code 0xCFB2, base-layer revision 1, metal revision 0
-ID_VALUE = 0xCFB2_0100
+# Block code 0xCFB2, base-layer revision 2, metal revision 0
+ID_VALUE = 0xCFB2_0200
 
 COUNTER_REGISTERS = {
     0x020: ("peaks", "a"),

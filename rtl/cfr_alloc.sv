@@ -26,7 +26,9 @@ module cfr_alloc #(
   output logic                       drops_a,
   output logic                       drops_b,
   output logic                       busy_a,
-  output logic                       busy_b
+  output logic                       busy_b,
+  output logic                       busy_next_a,
+  output logic                       busy_next_b
 );
 
   localparam int GEN_WIDTH = $clog2(NUM_GEN);
@@ -38,6 +40,7 @@ module cfr_alloc #(
   logic [1:0]           band_push;
   logic [1:0]           band_drop;
   logic [1:0]           band_busy;
+  logic [1:0]           band_busy_next;
   logic [1:0]           band_recent;
   logic [GEN_WIDTH-1:0] band_gen [2];
   logic [7:0]           band_half_width [2];
@@ -93,6 +96,8 @@ module cfr_alloc #(
     assign band_drop[band]   = taking_part && !clear;
     assign band_recent[band] = |recent;
     assign band_busy[band]   = busy;
+    // The flag's value after the next edge, for the register bank's lock flags
+    assign band_busy_next[band] = band_push[band] || (busy && busy_count != 10'd0);
     assign band_gen[band]    = oldest;
 
     // Stamps and half-widths of the accepted peaks. Windows are disjoint when the age of the old
@@ -187,5 +192,7 @@ module cfr_alloc #(
   assign drops_b    = band_drop[1];
   assign busy_a     = band_busy[0];
   assign busy_b     = band_busy[1];
+  assign busy_next_a = band_busy_next[0];
+  assign busy_next_b = band_busy_next[1];
 
 endmodule

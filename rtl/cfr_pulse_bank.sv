@@ -354,8 +354,11 @@ module cfr_pulse_bank #(
     end
 
     // Bus accesses only happen while the band is idle, so they never meet a generator's read.
+    // The address follows the generators' read flag and not the bus strobes: when rst_n ends a
+    // bus write, its strobes fall while the macro may still take its write enable, and the
+    // address must stay on the bus word. The address register has no reset.
     assign table_enable[copy] = reading || bus_access;
-    assign table_port[copy]   = bus_access ? tbl_addr : address;
+    assign table_port[copy]   = reading ? address : tbl_addr;
 
     cfr_clock_gate u_gate_read (
       .clk         (clk),

@@ -35,6 +35,8 @@ module cfr_regs #(
   input  logic        band_on_b,
   input  logic        busy_a,
   input  logic        busy_b,
+  input  logic        busy_next_a,
+  input  logic        busy_next_b,
   input  logic        peaks_a,
   input  logic        peaks_b,
   input  logic        drops_a,
@@ -60,6 +62,8 @@ module cfr_regs #(
   logic armed;
   logic stage1;
   logic stage2;
+  logic ready;
+  logic ready_next;
   logic start;
 
   cfr_sync #(
@@ -70,17 +74,25 @@ module cfr_regs #(
     .q   (req_s)
   );
 
-  assign start = req_s && !ack && armed && !stage1 && !stage2;
+  // The table strobes and the record's clock gate are made from start, and rst_n clears the
+  // handshake flops asynchronously along paths of different lengths. So start is the AND of
+  // req_s, which has no reset, and the single flop ready, which holds armed && !ack && !stage1
+  // && !stage2 because it is loaded from their next values. An assertion of rst_n then only
+  // lowers start, whatever order the flops clear in, and never raises it for a moment.
+  assign ready_next = (armed || !req_s) && !start && !stage1 && !stage2 && !(ack && req_s);
+  assign start = req_s && ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dsp_up <= 1'b0;
       armed  <= 1'b0;
+      ready  <= 1'b0;
       stage1 <= 1'b0;
       stage2 <= 1'b0;
       ack    <= 1'b0;
     end else begin
       dsp_up <= 1'b1;
+      ready  <= ready_next;
       if (!req_s) begin
         armed <= 1'b1;
       end
@@ -120,14 +132,36 @@ module cfr_regs #(
                 || select_id || select_counter || select_table_a || select_table_b;
 
   // Access rules
+  // A band is locked while its cancellation is enabled or it is busy. The lock is kept inverted
+  // in the reset flops open_a and open_b, loaded from the next values of the enable and the busy
+  // flag, so that each holds !(cancel_en || busy) from the first edge after the reset, before
+  // ready can rise. Their reset value closes the band: the reset clears the enable and the busy
+  // flag, and with the lock made from those, a refused table access could see its strobe rise
+  // for a moment before start fell.
+  logic       ctrl_load;
+  logic [1:0] cancel_en_next;
+  logic open_a;
+  logic open_b;
   logic locked_a;
   logic locked_b;
   logic length_ok_a;
   logic length_ok_b;
   logic refused;
 
-  assign locked_a    = cancel_en[0] || busy_a;
-  assign locked_b    = cancel_en[1] || busy_b;
+  assign cancel_en_next = ctrl_load ? wdata[1:0] : cancel_en;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_a <= 1'b0;
+      open_b <= 1'b0;
+    end else begin
+      open_a <= !cancel_en_next[0] && !busy_next_a;
+      open_b <= !cancel_en_next[1] && !busy_next_b;
+    end
+  end
+
+  assign locked_a    = !open_a;
+  assign locked_b    = !open_b;
   assign length_ok_a = wdata[0] && (wdata[7:0] >= 8'd57);
   assign length_ok_b = wdata[0] && (wdata[7:0] >= 8'd113);
 
@@ -144,11 +178,13 @@ module cfr_regs #(
 
   // Table port. A table access is refused only for its band's lock, so the strobes skip the
   // full access rules. They start from the bus side's held address across the die and must reach
-  // the far pulse tables within one clk_dsp period.
-  assign tbl_write_a = start && write && select_table_a && !locked_a;
-  assign tbl_read_a  = start && !write && select_table_a && !locked_a;
-  assign tbl_write_b = start && write && select_table_b && !locked_b;
-  assign tbl_read_b  = start && !write && select_table_b && !locked_b;
+  // the far pulse tables within one clk_dsp period. Apart from the held fields, which have no
+  // reset, each strobe is an AND of reset flops that rst_n clears (ready, open_a, open_b), so an
+  // assertion of rst_n can only lower it.
+  assign tbl_write_a = start && write && select_table_a && open_a;
+  assign tbl_read_a  = start && !write && select_table_a && open_a;
+  assign tbl_write_b = start && write && select_table_b && open_b;
+  assign tbl_read_b  = start && !write && select_table_b && open_b;
   assign tbl_addr    = addr[7:0];
   assign tbl_wdata   = wdata[15:0];
 
@@ -180,7 +216,6 @@ module cfr_regs #(
   // The gates of reset flops stay open during reset. A reset held low from time zero gives a
   // simulator no edge, and the flops would otherwise keep their start values until a load.
   logic ctrl_clk;
-  logic ctrl_load;
 
   assign ctrl_load = accept_write && select_ctrl;
 
@@ -336,5 +371,16 @@ module cfr_regs #(
   always_ff @(posedge rdata_clk) begin
     rdata <= read_value;
   end
+
+  // Checks, for simulation only: ready and the open flags stand for what they replace whenever
+  // a transfer can start. The reset only disables them, which Verilator would report as a mixed
+  // use of rst_n.
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) ready == (armed && !ack && !stage1 && !stage2));
+  assert property (@(posedge clk) disable iff (!rst_n) !ready || open_a == !(cancel_en[0] || busy_a));
+  assert property (@(posedge clk) disable iff (!rst_n) !ready || open_b == !(cancel_en[1] || busy_b));
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

@@ -62,7 +62,7 @@ module chuxiong_cfr #(
 
   // Block identity
   localparam logic [15:0] BLOCK_CODE    = 16'hCFB2;
-  localparam logic [7:0]  BASE_REVISION = 8'd1;
+  localparam logic [7:0]  BASE_REVISION = 8'd2;
 
   logic [7:0] metal_revision;
 
@@ -113,6 +113,8 @@ module chuxiong_cfr #(
   logic [7:0]  len_b;
   logic        busy_a;
   logic        busy_b;
+  logic        busy_next_a;
+  logic        busy_next_b;
   logic        peaks_a;
   logic        peaks_b;
   logic        drops_a;
@@ -163,6 +165,8 @@ module chuxiong_cfr #(
     .band_on_b   (band_b_on),
     .busy_a      (busy_a),
     .busy_b      (busy_b),
+    .busy_next_a (busy_next_a),
+    .busy_next_b (busy_next_b),
     .peaks_a     (peaks_a),
     .peaks_b     (peaks_b),
     .drops_a     (drops_a),
@@ -284,7 +288,9 @@ module chuxiong_cfr #(
     .drops_a     (drops_a),
     .drops_b     (drops_b),
     .busy_a      (busy_a),
-    .busy_b      (busy_b)
+    .busy_b      (busy_b),
+    .busy_next_a (busy_next_a),
+    .busy_next_b (busy_next_b)
   );
 
   // Band root clock gates
