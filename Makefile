@@ -101,7 +101,7 @@ test: vectors
 	exit $$status
 
 # What CI runs after the test: the flow through global placement and its checks
-ci-flow: place check-floorplan early
+ci-flow: place check-floorplan early reset-polarity
 
 # Scan shift of every chain, on the final netlist once there is one
 .PHONY: scan-sim
@@ -117,6 +117,12 @@ four-state:
 
 reset-race:
 	scripts/reset_race_sim
+
+# The synthesized netlist, or the final one with RESET_NETLIST=$(FLOW_DIR)/7_final.v
+RESET_NETLIST ?= $(FLOW_DIR)/1_synth.v
+.PHONY: reset-polarity
+reset-polarity: $(RESET_NETLIST)
+	scripts/reset_polarity $(RESET_NETLIST)
 
 # The synthesized netlist, or the final one with GATING_NETLIST=$(FLOW_DIR)/7_final.v
 GATING_NETLIST ?= $(FLOW_DIR)/1_synth.v
@@ -248,6 +254,7 @@ signoff: vectors finish
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) reset-race || status=1; \
+	$(MAKE) reset-polarity RESET_NETLIST=$(FLOW_DIR)/7_final.v || status=1; \
 	$(MAKE) gating-share GATING_NETLIST=$(FLOW_DIR)/7_final.v || status=1; \
 	$(MAKE) utilization || status=1; \
 	$(MAKE) power-ratios || status=1; \
