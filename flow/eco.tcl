@@ -218,10 +218,35 @@ proc hold_misses {} {
     return [dict values $pins]
 }
 
+# Gate pins that the detailed wires break the antenna rule at, as check_antennas names them: each
+# pin in its report with a layer line marked VIOLATED
+proc antenna_misses {} {
+    global flow_dir
+    set report $flow_dir/reports/6_eco_antenna_check.rpt
+    if {[check_antennas -report_file $report] == 0} {
+        return {}
+    }
+    set pins {}
+    set pin ""
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[string match "*VIOLATED*" $line] && $pin ne "" && [lsearch -exact $pins $pin] < 0} {
+            lappend pins $pin
+        }
+    }
+    close $handle
+    if {![llength $pins]} {
+        utl::error FLW 107 "check_antennas counts violations, but $report names no violated pin"
+    }
+    return $pins
+}
+
 # Every miss that the stage repairs, by class
 proc find_misses {} {
     global clock_slew_limit setup_margin
-    set misses [dict create setup {} hold {} slew {} capacitance {} fanout {} clock_slew {} port_window {}]
+    set misses [dict create setup {} hold {} slew {} capacitance {} fanout {} clock_slew {} port_window {} antenna {}]
     foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 10000 -endpoint_path_count 1] {
         dict lappend misses setup [$end pin]
     }
@@ -238,6 +263,7 @@ proc find_misses {} {
         }
     }
     dict set misses port_window [port_window_misses]
+    dict set misses antenna [antenna_misses]
     return $misses
 }
 
@@ -289,6 +315,9 @@ proc report_misses {stage misses} {
     foreach item [dict get $misses clock_slew] {
         lassign $item pin slew
         utl::info FLW 76 [format "%s: clock pin %s %.1f ps at typical" $stage [get_full_name $pin] [expr {1000 * $slew}]]
+    }
+    foreach pin [dict get $misses antenna] {
+        utl::info FLW 76 "$stage: antenna rule broken at $pin"
     }
     foreach item [dict get $misses port_window] {
         lassign $item pin clock corner offset window
@@ -650,6 +679,28 @@ foreach pin [dict get $misses hold] {
     }
     insert_buffer -buffer_cell $hold_delay_cell -load_pins $pin -location [pin_location $pin] \
         -buffer_name ecohold_$new_cells -net_name ecoholdnet_$new_cells
+    incr new_cells
+}
+
+# Antennas
+# The route stage's repair places its diodes by the global route, which can differ from the
+# detailed wires: on route-8 each round put its diode beside another sink of the net, and the pin
+# next to the driver, which the detailed wire reached over a long Metal3 run, kept its violation.
+# Each pin that the detailed wires still break gets a diode beside it, and its net is routed again.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+foreach name [dict get $misses antenna] {
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+        utl::error FLW 108 "no instance for the antenna pin $name"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    set net [$iterm getNet]
+    set diode [odb::dbInst_create $block $diode_master ecodiode_$new_cells]
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    utl::info FLW 109 "antenna: diode ecodiode_$new_cells beside $name on [$net getName]"
     incr new_cells
 }
 
