@@ -7,15 +7,15 @@ the samples of both bands on 132 pins. The bus, clocks, resets and scan enter on
 block holds its own clock trees, its power grid up to TopMetal1 and six SRAM macros, and the chip
 reaches it through the views listed at the end of this page.
 
-The hand-off views are those of release 1.2, built by ``make views`` from the release build
-``route-7`` (the RTL, flow scripts and checks of commit 62a215a, built into an empty build
-directory) and committed in 8b04315. Figures name the run they come from. A figure that names no
-run is from ``route-6``, the release build of release 1.1, and was not read again on ``route-7``.
-The block is not signed off on either build, because the sign-off run leaves the mutant score
-open (25 of 30 caught against a bar of 85%). *Chuxiong-CFR release notes*, sections Release 1.2
-and Release 1.1, give the verdicts. Setup and hold, the port windows, clock-pin slew, the
-electrical checks (clock fanout and the SRAM read-pin load among them) and static IR drop passed
-in both runs.
+The hand-off views are those of release 1.3, built by ``make views`` from the release build
+``route-8`` (the RTL of commit b7b3742 and the flow scripts of commit 4e1bcfb, built into an empty
+build directory) and committed in c9b06d6. Figures name the run they come from. A figure that
+names no run is from ``route-6``, the release build of release 1.1, and was not read again on
+``route-7`` or ``route-8``. The block is not signed off on any of these builds, because the
+sign-off run leaves the mutant score open (25 of 30 caught against a bar of 85%).
+*Chuxiong-CFR release notes*, sections Release 1.3, Release 1.2 and Release 1.1, give the
+verdicts. Setup and hold, the port windows, clock-pin slew, the electrical checks (clock fanout
+and the SRAM read-pin load among them) and static IR drop passed in each run.
 
 Pin map
 -------
@@ -26,10 +26,10 @@ the neighbor's order from west to east: A in, B in, B out, A out, each as valid,
 to bit 0, then Q from bit 15 to bit 0. Each group is centered over the logic that serves it, so
 there are gaps between the groups. On the west edge the pins run from north to south.
 
-The table below is generated from the LEF view of ``route-5``, which ``route-6`` and ``route-7`` give byte for byte, by ``tclsh flow/views_pins.tcl
-views/chuxiong_cfr.lef``. Coordinates are pin centers in um from the block's lower left corner,
-and the order counts along the edge (west to east on the north edge, north to south on the west
-edge).
+The table below is generated from the LEF view of ``route-5``, which ``route-6``, ``route-7`` and
+``route-8`` give byte for byte, by ``tclsh flow/views_pins.tcl views/chuxiong_cfr.lef``.
+Coordinates are pin centers in um from the block's lower left corner, and the order counts along
+the edge (west to east on the north edge, north to south on the west edge).
 
 ===== ========= ================ ====== ================== ================== =====
 side  order     pins             layer  first (x, y)       last (x, y)        pitch
@@ -100,19 +100,19 @@ input and output, scan and functional, takes 10 ns at each end of the 40 ns peri
 has no budget against a clock, but its wire to the reset synchronizer is held within one
 ``clk_dsp`` period (6.944 ns).
 
-The block's own worst port slacks on ``route-7`` (``scripts/check_views``, block side, in ns) show
+The block's own worst port slacks on ``route-8`` (``scripts/check_views``, block side, in ns) show
 what is left for the chip beyond these budgets:
 
 =================== ============ ============ ============ ============
 ports               slow setup   slow hold    fast setup   fast hold
 =================== ============ ============ ============ ============
-sample inputs       1.867        0.691        3.260        0.254
-sample outputs      3.286        0.340        3.689        0.105
-AHB inputs          6.442        0.313        8.353        0.084
-AHB outputs         8.257        0.425        8.962        0.128
-``hresetn``         6.998        0.833        8.428        0.309
-``scan_in``         1.085        0.739        2.435        0.258
-``scan_out``        1.986        0.616        2.749        0.216
+sample inputs       1.879        0.685        3.277        0.242
+sample outputs      3.022        0.283        3.620        0.092
+AHB inputs          6.508        0.302        8.361        0.081
+AHB outputs         8.328        0.438        8.984        0.133
+``hresetn``         7.409        0.382        8.618        0.111
+``scan_in``         1.167        0.476        2.465        0.156
+``scan_out``        1.562        0.470        2.657        0.157
 =================== ============ ============ ============ ============
 
 Bits 31 to 18 of ``hwdata`` and ``htrans[0]`` have no timed path in the block, so they have no
@@ -134,40 +134,42 @@ All times are from the block's clock pin with an ideal edge there, in ns.
 ======= =================== ======== ====== ===== ================ ===============
 clock   corner              earliest latest mean  reference, early reference, late
 ======= =================== ======== ====== ===== ================ ===============
-clk_dsp slow, 1.08 V, 125 C 2.042    2.561  2.298 2.183            2.413
-hclk    slow, 1.08 V, 125 C 0.672    0.936  0.883 0.863            0.954
-clk_dsp fast, 1.32 V, -40 C 0.861    1.070  0.968 0.919            1.016
-hclk    fast, 1.32 V, -40 C 0.291    0.403  0.381 0.373            0.413
+clk_dsp slow, 1.08 V, 125 C 2.086    2.605  2.335 2.218            2.452
+hclk    slow, 1.08 V, 125 C 0.691    0.965  0.911 0.871            0.963
+clk_dsp fast, 1.32 V, -40 C 0.880    1.105  0.987 0.937            1.036
+hclk    fast, 1.32 V, -40 C 0.298    0.414  0.392 0.377            0.417
 ======= =================== ======== ====== ===== ================ ===============
 
-The figures are those of ``route-7`` (release 1.2), read from its views, and the earliest and
-latest are rising edges. The mean insertion of ``clk_dsp`` moves by 1.33 ns between the corners
-(2.298 ns slow, 0.968 ns fast), against 2.49 ns in release 1.0, so the chip's tree has that much
+The figures are those of ``route-8`` (release 1.3), read from its views, and the earliest and
+latest are rising edges. The mean insertion of ``clk_dsp`` moves by 1.35 ns between the corners
+(2.335 ns slow, 0.987 ns fast), against 2.49 ns in release 1.0, so the chip's tree has that much
 less to absorb between the corners at the sample ports. The spread of ``clk_dsp`` in the views is
-0.518 ns at the slow corner, the latest minus the earliest arrival in the table above (0.574 ns in
-release 1.1). The timing model takes them over every pin that launches data on the clock, the
-6,282 register clock pins and the six SRAM clock pins, each midway between early and late without
-the 5% derate. Over the register clock pins alone the spread is 0.512 ns, the README's figure,
+0.519 ns at the slow corner, the latest minus the earliest arrival in the table above (0.518 ns in
+release 1.2, 0.574 ns in release 1.1). The timing model takes them over every pin that launches data on the clock, the
+6,285 register clock pins and the six SRAM clock pins, each midway between early and late without
+the 5% derate. Over the register clock pins alone the spread is 0.476 ns, the README's figure,
 which the flow's clock report measures with the chip's clock buffer at the port, about 0.04 ns
-later throughout. In that report the clock pin of the SRAM ``u_bank_a.u_table0`` (2.083 ns) is
-the only one earlier than every register (2.089 ns), which makes the difference. The mean of the
-clocks file (2.298 ns) also counts only register pins. The spread is skew between branches inside
-the block and is already in the block's own timing. Each clock pin drives the first trunk buffer
-10 um inside the edge, so it loads the chip's driver with 0.019 pF (``clk_dsp``) and 0.018 pF
-(``hclk``) at the slow corner in ``route-6``, against 0.122 pF and 0.044 pF in release 1.0.
+later throughout. In that report the clock pins of the SRAMs ``u_bank_a.u_table0`` (2.126 ns) and
+``u_bank_a.u_table1`` (2.156 ns) are the only ones earlier than every register (2.169 ns), which
+makes the difference. The mean of the clocks file (2.335 ns) also counts only register pins. The
+spread is skew between branches inside the block and is already in the block's own timing. Each
+clock pin drives the first trunk buffer 10 um inside the edge, so it loads the chip's driver with
+0.019 pF (``clk_dsp``) and 0.018 pF (``hclk``) at the slow corner in ``route-6``, against 0.122 pF
+and 0.044 pF in release 1.0.
 
 The sign-off run allows a port window of 0.5 ns for ``clk_dsp`` and 0.6 ns for ``hclk``, so every
 port register must be clocked within that time of its clock's mean arrival. It measures the window
-against its own mean over the tree's clock pins (2.338 ns for ``clk_dsp`` at the slow corner), which
-is a little later than the mean of the clock file. On ``route-7`` no port register is outside it:
+against its own mean over the tree's clock pins (2.375 ns
+for ``clk_dsp`` at the slow corner), which is a little later than the mean of the clock file. The
+sign-off run gives these windows on ``route-8``, and no port register is outside them:
 
 ======= ======== =========== ========== ==============
 clock   corner   window (ns) limit (ns) port registers
 ======= ======== =========== ========== ==============
-clk_dsp slow     0.153       0.5        0 of 147 over
-clk_dsp typical  0.097       0.5        0 of 147 over
-clk_dsp fast     0.068       0.5        0 of 147 over
-hclk    slow     0.210       0.6        0 of 52 over
+clk_dsp slow     0.177       0.5        0 of 147 over
+clk_dsp typical  0.103       0.5        0 of 147 over
+clk_dsp fast     0.060       0.5        0 of 147 over
+hclk    slow     0.219       0.6        0 of 52 over
 ======= ======== =========== ========== ==============
 
 With the spread of ``clk_dsp`` down to about 0.5 ns, the port registers sit well inside the window
@@ -204,25 +206,25 @@ Scan
 
 The block has eight scan chains, stitched by placement. Every clock gate has ``scan_en`` as its
 test enable. Chain 0 starts with the 52 ``hclk`` flops and goes on through the lockup latch
-``scan_lockup_0`` into 739 ``clk_dsp`` flops. The latch is an ``sg13g2_dllrq_1`` that is open while
+``scan_lockup_0`` into 740 ``clk_dsp`` flops. The latch is an ``sg13g2_dllrq_1`` that is open while
 the clock of the last ``hclk`` flop is low. The other seven chains hold ``clk_dsp`` flops only. The
 eight synchronizer flops and the 144 spare flops are left off the chains. Each chain takes the
 registers of one clock net after another, so neighbors share a leaf tree of the clock except where
 the chain passes to the next net; the column nets counts the clock nets of each chain, and no net
 is split between two chains. Chain lengths, wire and nets are from the flow's scan report of
-``route-7``.
+``route-8``.
 
 ===== ============== =============== ====== ========= ====== =====================================
 chain input          output          flops  wire (um) nets   clocks
 ===== ============== =============== ====== ========= ====== =====================================
-0     ``scan_in[0]`` ``scan_out[0]`` 791       21,001     34 ``hclk`` 52, latch, ``clk_dsp`` 739
-1     ``scan_in[1]`` ``scan_out[1]`` 791       15,466     38 ``clk_dsp``
-2     ``scan_in[2]`` ``scan_out[2]`` 791       17,447     14 ``clk_dsp``
-3     ``scan_in[3]`` ``scan_out[3]`` 792       26,413     15 ``clk_dsp``
-4     ``scan_in[4]`` ``scan_out[4]`` 791       21,582     24 ``clk_dsp``
-5     ``scan_in[5]`` ``scan_out[5]`` 791       17,981     15 ``clk_dsp``
-6     ``scan_in[6]`` ``scan_out[6]`` 791       23,389     30 ``clk_dsp``
-7     ``scan_in[7]`` ``scan_out[7]`` 792       19,928     21 ``clk_dsp``
+0     ``scan_in[0]`` ``scan_out[0]`` 792       20,309     34 ``hclk`` 52, latch, ``clk_dsp`` 740
+1     ``scan_in[1]`` ``scan_out[1]`` 791       17,326     37 ``clk_dsp``
+2     ``scan_in[2]`` ``scan_out[2]`` 791       17,018     12 ``clk_dsp``
+3     ``scan_in[3]`` ``scan_out[3]`` 792       23,923     22 ``clk_dsp``
+4     ``scan_in[4]`` ``scan_out[4]`` 792       24,405     20 ``clk_dsp``
+5     ``scan_in[5]`` ``scan_out[5]`` 791       17,670     14 ``clk_dsp``
+6     ``scan_in[6]`` ``scan_out[6]`` 792       22,012     31 ``clk_dsp``
+7     ``scan_in[7]`` ``scan_out[7]`` 792       18,937     21 ``clk_dsp``
 ===== ============== =============== ====== ========= ====== =====================================
 
 ========== =========== ============= ===============================================================
@@ -251,7 +253,7 @@ supply to the cells, so the chip's grid and the block share it. The block's own 
 ``route-6`` was computed by the sign-off run with every TopMetal1 pin shape as an ideal source and
 the 30.6 mW that the run takes from its own simulation of the workload at the typical corner. It
 is 0.054% on ``VDD`` (0.645 mV) and 0.039% on ``VSS`` (0.467 mV). Static drop scales with the
-current, so at the 41.4 mW of the full-load figure below it would be about 0.073%. That leaves
+current, so at the 41.5 mW of the full-load figure below it would be about 0.073%. That leaves
 2.4% of each rail for the chip's grid up to the block's TopMetal1 pins.
 
 Keep-outs and halos
@@ -338,18 +340,19 @@ power is in the last column.
 ======= ============= ========== ============ ==========
 load    testbench run cells (mW) of full load SRAMs (mW)
 ======= ============= ========== ============ ==========
-full    ``workload``  41.441     100%         6.995
-idle    ``idle``      3.821      9.2%         0.001
-partial ``partial``   17.950     43.3%        3.630
+full    ``workload``  41.548     100%         7.001
+idle    ``idle``      3.820      9.2%         0.001
+partial ``partial``   17.938     43.2%        3.631
 ======= ============= ========== ============ ==========
 
 The specification's limits are 15% for idle and 45% for partial load, and both are met, partial
-load by 1.7 points (release 1.1's own target of 44.0% by 0.7 points). Activity is recorded from the point where each run is steady to its end (76.4
-to 197.9 us for full load). The figures come from ``scripts/power_ratios`` on ``route-7`` with the
-SPEF of the flow's ECO stage, and are the ones in the power view (release 1.1's ``route-6``: 41.421,
-3.752 and 17.945 mW). The sign-off command measures power on its own simulation of the whole
-workload run (30.6 mW at the typical corner on ``route-7``, 30.6 mW on ``route-6``, 33.7 mW on
-``route-5``), which is not comparable with the full-load figure above.
+load by 1.8 points (release 1.1's own target of 44.0% by 0.8 points). Activity is recorded from
+the point where each run is steady to its end (76.4 to 197.9 us for full load). The figures come
+from ``scripts/power_ratios`` on ``route-8`` with the SPEF of the flow's ECO stage, and are the
+ones in the power view (release 1.1's ``route-6``: 41.421, 3.752 and 17.945 mW). The sign-off
+command measures power on its own simulation of the whole workload run
+(30.7 mW at the typical corner on ``route-8``, 30.6 mW on ``route-7``
+and ``route-6``, 33.7 mW on ``route-5``), which is not comparable with the full-load figure above.
 
 Views
 -----
@@ -411,10 +414,11 @@ OpenSTA, with the budgets, drivers and loads of the table above and the referenc
 clock files, and compares every budgeted port's worst setup and hold slack at both corners with the
 block's own routed timing (routed netlist, SPEF and functional SDC). An output must agree within
 50 ps, and an input within 50 ps plus the OCV share above. A missing view, a file that cannot be
-read or an error of OpenSTA fails the check too. On ``route-7`` the check compared 940 port
-slacks and passed, with a largest difference of 32 ps beyond the OCV share against the 50 ps
-tolerance (32 ps on ``route-6``, 34 ps on ``route-5``). The slacks of the ports without a timed path (116 on ``route-6``, see Port budgets) have no
-path in the view either, and were counted but not compared.
+read or an error of OpenSTA fails the check too. On ``route-8`` the check compared 940 port
+slacks and passed, with a largest difference of 33 ps beyond the OCV share against the 50 ps
+tolerance (32 ps on ``route-7`` and ``route-6``, 34 ps on ``route-5``). The slacks of the ports
+without a timed path (116 on ``route-6``, see Port budgets) have no path in the view either, and
+were counted but not compared.
 
 In trials on ``route-2``, damaged views failed the check: a slow view with the rising
 clock-to-output table of ``a_out_valid`` scaled by 1.1 (0.50 ns off), a fast view written with both
@@ -435,10 +439,14 @@ Running the stage
 ~~~~~~~~~~~~~~~~~
 
 The stage starts from the release's final database, which ``make`` rebuilds from the committed
-files, and applies a change list to it::
+files, and applies a change list written for that database to it::
 
-    make metal-eco ECO_CHANGES=eco/metal_rev1.eco
+    make metal-eco ECO_CHANGES=LIST
     make base-layer-check
+
+``ECO_CHANGES`` names the change list (``LIST`` above) and must be given on the command line.
+It has no default, and ``make metal-eco`` stops without it, because a change list names the cells
+of the one build that it was written for (section The change list).
 
 ``make metal-eco`` runs ``flow/metal_eco.tcl`` on ``build/flow/7_final.odb`` and writes
 ``build/flow/eco/``: the changed database and DEF (``7_eco.odb``, ``7_eco.def``), the GDS
@@ -500,11 +508,14 @@ The rehearsal's list, ``eco/metal_rev1.eco``, sets the metal revision to 1 and p
 inverters of cluster 1 1 in series ahead of one input of the ``hclk``-side decode of ``ID`` from
 the held address bit 4. That input stays within ``hclk`` and has more slack than any other load of
 the address bits at both corners (17.0 ns of setup at the slow corner and 0.58 ns of hold at the
-fast corner), while their loads on the ``clk_dsp`` side have 1.2 to 3.5 ns. The register's other
-loads, its scan path among them, stay on the bit. The list names cells of one build (the decode
-gate is ``_43012_``), so it must be checked against each build and written again where the names
-differ. It was written for the development build ``d12`` and applied unchanged to ``route-7``,
-whose netlist is the same byte for byte.
+fast corner on ``route-7``), while their loads on the ``clk_dsp`` side have 1.2 to 3.5 ns. The
+register's other loads, its scan path among them, stay on the bit. The list names cells of
+``route-7`` (the decode gate is ``_43012_``), so it runs at commit c8c7a44 on the final database
+of ``route-7`` and on no other build. In the netlist of ``route-8``, ``_43012_`` is another gate,
+whose pin B is not on ``req_addr[4]``. A list for another build must be checked against that
+build and written again where the names differ. The rehearsal's list was written for the
+development build ``d12`` and applied unchanged to ``route-7``, whose netlist is the same byte for
+byte.
 
 The base-layer check
 ~~~~~~~~~~~~~~~~~~~~
@@ -530,7 +541,8 @@ Rehearsal
 ~~~~~~~~~
 
 The rehearsal ran on the final database of ``route-7``, the release build of release 1.2
-(``runs/metal_eco_rehearsal.rst``). The stage took 22 minutes on 4 threads. An earlier run of the
+(``runs/metal_eco_rehearsal.rst``), and was not repeated on ``route-8``. The stage took 22 minutes
+on 4 threads. An earlier run of the
 same list on a development build (``spare-1`` after ``eco-try``) gave the same bytes twice.
 
 ========================= ============ ============

@@ -1,6 +1,134 @@
 Chuxiong-CFR release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 mends table writes cut by ``rst_dsp_n`` (specification, section Resets), as built by
+the release build ``route-8``. In release 1.2 a reset that came just after the edge ending *c1* of
+a table write could move the table macros' address while they could still take the write enable,
+and write the data into another word of both copies. The table address now follows the
+generators' read flag, and the table strobes and the transfer record's load are ANDs of held bus
+fields and flops that the reset clears, so a reset can only lower them (b7b3742). The new base
+layers raise ``ID``'s base-layer revision to 2, so ``ID`` reads 0xCFB20200. The ECO stage puts a
+diode beside each gate pin that the detailed wires still break the antenna rule at (4e1bcfb).
+Its README, these notes, the committed views and ``runs/signoff.csv`` all come from that one
+build. The block is **not signed off**: the mutant score stands open as in the earlier releases,
+and every other sign-off check, every project check and every target of release 1.2 passed on its
+final database. Release 1.3 replaces release 1.2 as the current release.
+
+============================ ===========================================================
+item                         value
+============================ ===========================================================
+commit                       c9b06d6 (RTL, flow, constraints, checks and views of the
+                             build)
+RTL                          b7b3742 (102412e with the mend of table writes cut by the
+                             reset)
+build                        an empty ``build/`` on 2026-12-26 from 06:47 UTC, 8
+                             threads: ``make finish`` with the flow of b7b3742, then the
+                             ECO stage and finish again from the routed database with
+                             the ECO stage of 4e1bcfb, ``make views`` (committed in
+                             c9b06d6) and one ``make signoff SIGNOFF_ARGS=--record``
+verdict of ``signoff run``   ``SIGNOFF OPEN chuxiong_cfr (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record``
+                             (``--record``, 2 h 19 min for ``make signoff`` on the built flow)
+verdict with ``--release``   ``SIGNOFF FAIL chuxiong_cfr (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults``
+                             on the same build (19 min), with ``record`` passing 22 of 22
+                             figures against the new ``runs/signoff.csv`` and DRC running
+                             590 rules with no marker
+project checks               the view check, scan shift, four-state, the reset bench, the
+                             reset polarity check, clock-gating share (95.4%),
+                             utilization (59.3%), power ratios, the clock-path slew in
+                             both modes and the spare report passed
+============================ ===========================================================
+
+The reset bench (``make reset-race``) fails on release 1.2's RTL with 148 errors and passes on
+release 1.3's. The reset polarity check (``make reset-polarity``) fails on all nine pins of release
+1.2's synthesized netlist and passes on release 1.3's synthesized and final netlists
+(``runs/release13_work.rst``). The LEF view is byte for byte release 1.2's, since the pins and the
+outline did not change.
+
+=========================================== ============ ================================================================ =========
+view                                        size (bytes) SHA-256                                                          committed
+=========================================== ============ ================================================================ =========
+``chuxiong_cfr.gds``                            78473008 04c126815376cf46ee42dcbdc9527d79add7c616c02cf88c5ad6b0488ec12920 no
+``chuxiong_cfr.lef``                               41328 1223aa60162ff139c556bb20d960ae650e01575ae590d2a2fc26a1e6dd56420e yes
+``chuxiong_cfr.v``                               7443380 a743b4cfee7f3954e7e2bb03dd8a71594b01d3c837abc4345d5b5f95e59b349e no
+``chuxiong_cfr_pg.v``                            9315176 b0bf04daab18a060df92f4b521c34e5303e12f81095c7ec71a8e8e56f6e18fad no
+``chuxiong_cfr_slow_1p08V_125C.lib``              176304 f2c47d1d87e619a42d31bfd75f9ef9a04901ecbab424e050e296e91452332980 yes
+``chuxiong_cfr_fast_1p32V_m40C.lib``              176300 642279d584aa27f215e14d81568833015e3127e98931b26fc3caf2896e7b452b yes
+``chuxiong_cfr_slow_1p08V_125C_clocks.txt``          312 90a49fe2ba652dded067fed3a70dea7791436efb831595d6b45d3a934ef370f9 yes
+``chuxiong_cfr_fast_1p32V_m40C_clocks.txt``          312 d3338c37d5e44d78614f4a283344d667da4942619c580ba17a6dd60d065cfe45 yes
+``chuxiong_cfr_slow_1p08V_125C.spef``           57116395 c2af05cbe7bfd2ce7a49b812da5b1d78a8d6ea8bdb58f18e7ca2f0326426ce37 no
+``chuxiong_cfr_fast_1p32V_m40C.spef``           57116395 61920ac4d7da3c7bd18bfbca24c8b46a9b03f9451fd55f96db4f6e18f18fb8da no
+``chuxiong_cfr_func.sdc``                         108421 a2d9b87e95c13f949e745f3c20bbfd1aed7ae733c3b7b11cf3d67d527aece1cc yes
+``chuxiong_cfr_shift.sdc``                        297603 2781bcad490bfe6fc34eb93f1540abd18e18e1162858dbf395a4560d21f8a36f yes
+``chuxiong_cfr_power.txt``                           579 eed2b528facbd2719712cf6d4d00608d6ed1f6f79909a400958ee291c73b16aa yes
+=========================================== ============ ================================================================ =========
+
+=============================================== ============ ============ ============
+figure                                          release 1.2  release 1.3  target 1.3
+=============================================== ============ ============ ============
+``clk_dsp`` mean insertion, slow                2.338 ns     2.375 ns     3.0 ns
+``clk_dsp`` spread over register clock pins     0.512 ns     0.476 ns     0.6 ns
+slowest clock tree pin, slow                    193 ps       211 ps       300 ps
+clock-pin slew, typical (sign-off)              111 ps       123 ps       150 ps
+full-load power, typical, cells                 41.441 mW    41.548 mW    42.0 mW
+partial load / full load                        43.3%        43.2%        44.0%
+idle / full load                                9.2%         9.2%         15%
+scan-input delay gates and hold buffers         354          384          889
+spare cells, share of counted cells             792, 1.46%   792, 1.46%   1%
+farthest row point from a spare cluster         111.5 um     111.5 um     150 um
+spare cells moved after placement               0 of 1,096   0 of 1,096   0
+setup, slow corner (sign-off)                   +0.141 ns    +0.096 ns    0
+hold, worst corner (fast, sign-off)             +0.067 ns    +0.062 ns    0
+port window, ``clk_dsp``, slow (sign-off)       0.153 ns     0.177 ns     0.5 ns
+DRC markers (main and extra rules)              0            0            0
+LVS                                             clean        clean        clean
+IR drop, static, worst rail                     0.040%       0.037%       2.5%
+``ID`` value, bench and gate level              0xCFB20100   0xCFB20200   0xCFB20200
+=============================================== ============ ============ ============
+
+The clock figures are the flow's clock report of the final database with extracted wires, the
+power figures ``scripts/power_ratios`` with the ECO stage's parasitics, the spare figures
+``scripts/report_spares``, and the rest sign-off's. ``runs/route8_signoff.txt`` holds an excerpt
+of the build's log with the verdict lines, ``runs/route8_release.txt`` the check lines of the
+``--release`` run, and ``runs/spares_route8.txt`` the spare report.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+Density was not checked, and the SRAM macros are black boxes for DRC and LVS. The ``--release``
+run skips the kit's extra DRC rules at this size; the ``--record`` run ran them. The metal-only ECO
+was not rehearsed on ``route-8``: its change list ``eco/metal_rev1.eco`` names cells of ``route-7``
+and runs at commit c8c7a44. The spare flops are outside the scan chains, as the specification
+requires, so the scan flush does not reach them.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The reset bench clears the flops that release 1.2's strobes and record enable came from, one at
+  a time and all but one, by force. The three flops that the mend adds are cleared only by the
+  real assertion, and the generators' read flags are not forced, because Icarus refuses a force on
+  them. Its lock comes from the cancellation enable; a band made busy by peaks is not cut.
+- The reset polarity check judges the write and memory enables and the record gate's enable. The
+  address pins have the generators' read flag in their cone by design, so they are checked only
+  by the reset bench, in a simulation without delays.
+- The route stage's antenna repair works from the global route and can leave a violation that the
+  detailed wires make; the ECO stage now mends it with a diode beside the pin, as on ``route-8``.
+- The ECO stage makes one round of edits. On ``route-8`` it left one setup endpoint under its
+  0.1 ns margin, at +0.096 ns, which is sign-off's worst setup slack (a delay-line group's clock
+  gate enable).
+- The power-ratio check and the Liberty view step count the eight open outputs of the metal
+  revision's tie-high cells as drivers without parasitics, because their escaped names are not
+  matched.
+- The flow's final report lists two nets over the fanout limit of 8 (the Q net of
+  ``u_band_in_a.acc`` with 10 loads and ``fanout17323`` with 9), because it counts the antenna
+  diodes on them as loads. Without the diodes each drives at most eight cells, as the ECO stage
+  counts them, and sign-off counts diodes as capacitance.
+- The mutant survivors were argued by reading the RTL and by Python models of parts of it. None
+  was proved formally.
+
+
 Release 1.2
 -----------
 

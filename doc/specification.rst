@@ -479,33 +479,33 @@ between registers on different nets, the least possible with 191 nets in eight c
 Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
 
-The figures in this part come from the release build ``route-7`` of release 1.2 (flow scripts of
-62a215a), as the flow's clock report of the final database measures them with extracted wires
-(``7_clock_tree.txt``); the sign-off figures are in the README.
+The figures in this part come from the release build ``route-8`` of release 1.3 (flow scripts of
+4e1bcfb), as the flow's clock report of the final database measures them with extracted wires
+(``7_clock_tree.txt``). The sign-off figures are in the README.
 
-The distribution holds 1,401 tree buffers, the trunk included, and the 189 clock gates, and no
-dummy load. By size there are 52 ``sg13g2_buf_16``, 289 ``sg13g2_buf_8``, 524 ``sg13g2_buf_4``
-and 536 ``sg13g2_buf_2``. The clock tree stage grew 211 buffers for slew and 45 in late leaf trees
-and put 19 buffers after the gates of early ones, and the sizing after global route made 386
-larger, most of them leaf buffers. No port register needed a buffer for the port window.
+The distribution holds 1,396 tree buffers, the trunk included, and the 189 clock gates, and no
+dummy load. By size there are 57 ``sg13g2_buf_16``, 279 ``sg13g2_buf_8``, 495 ``sg13g2_buf_4``
+and 565 ``sg13g2_buf_2``. The clock tree stage grew 209 buffers for slew and 54 in late leaf trees
+and put 18 buffers after the gates of early ones, and the sizing after global route made 351
+larger, most of them ``sg13g2_buf_2``. No port register needed a buffer for the port window.
 
 ======= ======== ========= ========= ======== ========= ============== ===============
 clock   corner   mean (ns) skew (ns) pin slew tree slew port window    bar
 ======= ======== ========= ========= ======== ========= ============== ===============
-clk_dsp slow     2.338     0.512     183 ps   193 ps    0.153 ns       0.5 ns
-clk_dsp typical  1.470     0.315     111 ps   125 ps    0.097 ns       150 ps slew
-clk_dsp fast     0.982     0.195     77 ps    106 ps    0.068 ns
-hclk    slow     0.923     0.263     116 ps   116 ps    0.210 ns       0.6 ns
-hclk    typical  0.581     0.167     74 ps    74 ps     0.134 ns
+clk_dsp slow     2.375     0.476     202 ps   211 ps    0.177 ns       0.5 ns
+clk_dsp typical  1.497     0.289     123 ps   139 ps    0.103 ns       150 ps slew
+clk_dsp fast     1.001     0.194     90 ps    104 ps    0.060 ns
+hclk    slow     0.951     0.274     130 ps   130 ps    0.219 ns       0.6 ns
+hclk    typical  0.598     0.173     83 ps    83 ps     0.139 ns
 ======= ======== ========= ========= ======== ========= ============== ===============
 
-The skew is the spread between the earliest and the latest of the 6,282 register clock pins of
+The skew is the spread between the earliest and the latest of the 6,285 register clock pins of
 ``clk_dsp`` (57 of ``hclk``), each taken midway between its early and late arrival. The six SRAM
 clock pins are left out and compared with the mean of their read registers instead. At the slow
-corner they arrive 0.06 to 0.40 ns before it, the most at ``u_delay_b``'s SRAM. Band A's delay line,
-whose clock arrived 0.15 ns after its read registers in ``route-6``, now arrives 0.15 ns before
-them, since its clock run goes round the macro. The tree slew is the slowest pin of the tree, buffers and
-gates included, which the constraints limit to 300 ps.
+corner they arrive 0.055 to 0.222 ns before it, the most at ``u_delay_b``'s SRAM. Band A's delay
+line arrives 0.15 ns before its read registers, since its clock run goes round the macro (0.15 ns
+after them in ``route-6``, with a straight run). The tree slew is the slowest pin of the tree,
+buffers and gates included, which the constraints limit to 300 ps.
 
 Spare cells
 -----------
@@ -539,10 +539,10 @@ apart east to west and 167.6 um north to south, each cluster in two abutting row
 cluster is put at the free legal place nearest its grid point that keeps 20 um clear of every
 macro halo and channel blockage, so no cluster takes the rows along an SRAM pin edge, where the
 read registers and hold buffers go; the largest move is 71 um. A grid of this pitch leaves every
-row point within 120 um of a cluster, and the moved clusters add to that. In the development
-build ``dev-12`` the farthest row point is 111.5 um from a spare cell, against the limit of
-150 um, and the 792 spare cells are 1.46% of the 54,280 standard cells that the final netlist
-holds without fill, tie cells, clock tree buffers and the spares themselves.
+row point within 120 um of a cluster, and the moved clusters add to that. In the release build
+``route-8`` the farthest row point is 111.5 um from a spare cell, against the limit of 150 um,
+and the 792 spare cells are 1.46% of the 54,340 standard cells that the final netlist holds
+without fill, tie cells, clock tree buffers and the spares themselves.
 
 Every input of a spare cell, the flops' clock and reset included, is tied low through tie cells
 of the cluster (four ``sg13g2_tielo`` a cluster, at most eight inputs each, the kit's fanout

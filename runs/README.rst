@@ -100,6 +100,11 @@ grt-7       62a215a global route            -0.002 0      +0.077 0          -   
 route-7     62a215a detailed route          +0.054 0      +0.080 0          0 (router) 1,196,338  release12_work
 eco-7       62a215a ECO, 1 buffer, 2 sizes  +0.141 0      +0.067 -          0 (router) 1,196,398  release12_work
 metal-eco-7 62a215a metal-only ECO on eco-7 +0.141 0      +0.067 -          0 (router) 1,196,398  metal_eco_rehearsal
+place-8     b7b3742 placement, reset mend   +0.03  0      -0.55  -          -          1,165,668  release13_work
+cts-8       b7b3742 clock tree              +0.260 0      +0.090 -          -          1,192,481  release13_work
+grt-8       b7b3742 global route            +0.101 0      +0.090 0          -          1,197,104  release13_work
+route-8     b7b3742 detailed route          +0.050 0      +0.060 0          0 (router) 1,197,218  release13_work
+eco-8       4e1bcfb ECO, 1 diode, 3 sizes   +0.096 0      +0.062 -          0 (router) 1,197,249  release13_work
 =========== ======= ======================= ====== ====== ====== ========== ========== ========== ==================
 
 The placement overflow of ``place-trial`` is the global placer's routability estimate (GPL-0042,
@@ -173,7 +178,14 @@ streamed, and ``route-7`` names the release build as a whole. ``metal-eco-7`` is
 the metal-only ECO on ``eco-7``'s final database (``metal_eco_rehearsal``), at 4 threads in a
 folder of its own; its area is unchanged, because it adds no cell.
 
+Runs ``place-8`` to ``eco-8`` are the release build of release 1.3 (``release13_work``): one
+empty ``build/`` and ``make finish`` at 8 threads with the RTL and flow of b7b3742 (2026-12-26
+from 06:47 UTC), then the ECO stage and finish once more from ``route-8``'s routed database with
+the antenna rule of 4e1bcfb, ``make views``, and ``make signoff SIGNOFF_ARGS=--record`` on the same
+build. ``eco-8`` is the database that the finish stage streamed, and ``route-8`` names the release
+build as a whole.
+
 ``signoff.csv`` in this folder is generated: the sign-off command writes it with ``--record``. It
 was first written on ``route-2`` (``closure_second``), then on the release build of release 1.0
-(``closure``), on ``route-6`` (release 1.1) and last on ``route-7`` (release 1.2); the ``record``
+(``closure``), on ``route-6`` (release 1.1), on ``route-7`` (release 1.2) and last on ``route-8`` (release 1.3); the ``record``
 check compares later runs with it.
